@@ -1,0 +1,38 @@
+{
+  "top": "synonym_resolver",
+  "files": ["rtl/resolver_pkg.sv"],
+  "inc": [],
+  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "synonym_resolver_tb",
+    "files": [],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=latency",
+      "+test=requests",
+      "+test=workload",
+      "+test=ordering",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=mbist",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": ["doc/plan.rst", "doc/interface.rst"],
+  "model": "tb/reference_model.sv",
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "mixed_lookups_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
