@@ -414,14 +414,23 @@ While ``core_rst_n`` is low, and until the array sweep that follows it ends,
 ``l1_req_ready``, ``l1_binv_valid``, ``ms_rsp_valid`` and ``ms_snp_credit``
 are low, and ``l1_req_valid`` and ``ms_snp_valid`` are ignored. The sweep
 writes the invalid word (all zeros) into every word of all 16 macros, which
-takes 256 cycles after the reset is synchronized. The block then raises
-``l1_req_ready`` and returns its credits. A core reset therefore empties the
-tags, the back-pointers, the tracker and every queue. Results, back-invalidates
-and credits owed before the reset are never sent.
+takes 256 cycles after the reset is synchronized. The block then returns its
+eight credits of each class over eight cycles, and raises ``l1_req_ready`` in
+the cycle after the last of them. A core reset therefore empties the tags, the
+back-pointers, the tracker and every queue. Results, back-invalidates and
+credits owed before the reset are never sent. The core domain's copy of
+``CONFIG`` returns to its default in reset, and the slave sends the register's
+current value again before the sweep ends.
 
 ``hresetn`` alone resets the AHB-Lite slave and the configuration register.
 The core domain receives the default configuration once the slave leaves
-reset, and its counters and BIST status are kept.
+reset, and its counters and BIST status are kept. The fabric releases
+``hresetn`` synchronously to ``hclk``, as AHB-Lite requires. The slave's own
+reset follows two ``hclk`` edges later, and a transfer whose address phase
+falls before then is ignored and sees OKAY. The first transfer that the slave
+takes therefore has its address phase in the third ``hclk`` cycle after
+``hresetn`` rises. The same holds for ``core_rst_n``, whose end the ports show
+by ``l1_req_ready`` and the returned credits.
 
 AHB-Lite registers
 ------------------

@@ -1,0 +1,642 @@
+Synonym resolver plan
+=====================
+
+The synonym resolver is the tag and back-pointer pipeline of one core's
+private 512 KB L2. It sits between the core's L1 data and instruction caches
+on the west and the mesh stop and L2 data array on the east. Each L1 miss and
+each probe from the mesh is looked up in the L2 tags, and for each line that
+an L1 holds the block keeps a back-pointer that records which L1 has it and
+under which synonym position. When a line must leave an L1, or must move to
+another synonym position in the same L1, the block sends a back-invalidate
+west. A tracker of fills in flight orders later requests and probes against
+misses that have not been filled yet.
+
+The block is built in ASAP7 at 850 MHz as one flat block of about 48,000
+cells and 16 SRAM macros. The top module, the level and the sign-off
+configuration are all called ``synonym_resolver``. What is seen at the ports
+and registers, with all encodings and outcomes, is specified in *Synonym
+resolver interface*. This document explains how the block produces it and
+derives the sizes and margins of the implementation. Those are estimates made
+before the first synthesis, and the runs table keeps the measured figures.
+
+Addresses and arrays
+--------------------
+
+A line is 64 bytes and a physical address 44 bits, so we work with 38-bit
+line addresses. The L2 has four set-interleaved banks of 256 sets with eight
+ways each.
+
+========================  ===================  ===========
+field                     line address bits    PA bits
+========================  ===================  ===========
+bank                      [1:0]                [7:6]
+set in the bank           [9:2]                [15:8]
+tag                       [37:10]              [43:16]
+========================  ===================  ===========
+
+The L1s are 64 KB, 4-way and virtually indexed with 4 KB pages, so an L1 set
+is {synonym[1:0], PA[11:6]} with the synonym bits taken from VA[13:12]. One
+physical line can therefore sit in one of four L1 sets, and the block makes
+sure that each L1 holds it in one of them at most.
+
+Each bank has four single-ported macros:
+
+=================  =======================  ==================================================
+macro              kit cell                 word
+=================  =======================  ==================================================
+tag A              ``fakeram_256x128``      ways 0 to 3 of 32 bits (parity, state[2:0], tag[27:0])
+tag B              ``fakeram_256x128``      ways 4 to 7, same layout
+back-pointer D     ``fakeram7_256x32``      8 ways of 4 bits (parity, synonym[1:0], present) for L1-D
+back-pointer I     ``fakeram7_256x32``      same for L1-I
+=================  =======================  ==================================================
+
+Way ``i`` of a tag macro is bits [32i+31:32i] and way ``i`` of a back-pointer
+macro bits [4i+3:4i], with parity in the top bit. Parity is even, so the
+all-zero word is both correctly coded and invalid. That word is what the
+reset sweep writes and what March C- leaves behind.
+
+The macros have no bit mask, so an update is always a read-modify-write of
+the whole word. The kit's behavioural model ORs a write into the old word and
+drives X after an idle cycle. The testbench uses macro models of our own with
+the same ports, in which a write replaces the word and an idle cycle scrambles
+the read data, so a design that used read data after an idle cycle would fail.
+The design does not.
+
+Pipeline
+--------
+
+A lookup takes four cycles from pin to pin and passes five stages.
+
+=======  ======================  ==================================================================
+stage    where                   work
+=======  ======================  ==================================================================
+IN       west or east edge       input register and queue tail
+AR       centre, then the bank   bank select, arbitration, admission and hazard checks, tracker
+                                 compare, collar mux, macro address and enable
+RD       at each macro           macro read, scan bypass mux, tag compare of eight ways, parity,
+                                 back-pointer decode, forwarding capture, hit vector register
+DC       bank exit               way select, synonym decision, tracker merge or allocation, write
+                                 data into the write queue, result and back-invalidate into their
+                                 queues
+OUT      east or west edge       head register of the output queue drives the pins
+=======  ======================  ==================================================================
+
+For example, suppose L1-D presents a read of line X (bank 2) on the west pins
+in cycle 10, and L1-D already holds X under synonym 1 while the new access
+uses synonym 3. The request is registered at the end of cycle 10, wins bank 2
+in AR in cycle 11, reads tag A, tag B and back-pointer D in RD in cycle 12, and
+in DC in cycle 13 finds the hit and the old synonym. In cycle 14 the result
+(hit with back-invalidate) is on ``ms_rsp_data`` and the back-invalidate of
+synonym 1 is on ``l1_binv_data``. Back-pointer D is rewritten to synonym 3
+through the write queue. A probe on the east pins reaches the west pins the
+same way in four cycles. Both latency limits allow five cycles, and we keep
+the fifth in reserve for a repeater register between DC and OUT, to be spent
+only if placed timing calls for it.
+
+Arbitration and admission
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each bank grants one lookup a cycle among the head of the request queue (one
+queue for the block, four deep), the heads of the probe queue and the
+replacement queue (eight deep each, the latter holding evictions and fills in
+arrival order) and a replay of a parked request. Several heads can be granted in one cycle when
+they fall in different banks.
+
+Everything is decided before the grant, so nothing stalls inside the
+pipeline. A head is granted only when the room its lookup may need is free,
+and that room is reserved at the grant and released when the entry leaves its
+queue.
+
+==============  ==============================================================================
+class           needs before the grant
+==============  ==============================================================================
+request         a result queue slot, a back-invalidate slot, a free tracker entry, write queue
+                room in its bank
+probe           a back-invalidate slot, write queue room in its bank
+eviction        a back-invalidate slot, write queue room in its bank
+fill            write queue room in its bank
+==============  ==============================================================================
+
+Only requests need result queue room. A mesh stop that holds
+``ms_rsp_ready`` low therefore stops requests but not probes, and probe
+credits keep returning.
+
+Holds on one line
+^^^^^^^^^^^^^^^^^
+
+The tracker and the arrays are written in DC, two cycles after AR. A head
+therefore waits while a lookup or a fill of the same line is in RD or DC of
+its bank. Say L1-D reads an absent line X and L1-I fetches X one cycle later.
+Without the hold the fetch would compare against the tracker in AR before the
+read allocates its entry in DC, and both would allocate. With the hold the
+fetch waits two cycles at its head and then merges into the read's entry.
+
+A probe also waits while a fill of its line has arrived at the block and is
+not yet installed, whether the fill sits in the replacement queue or in the
+pipeline. These compares are made on the queue heads against the few
+pipeline stages and replacement queue entries, not against the whole tracker.
+
+Write queues and forwarding
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each bank has a write queue of four entries. A write drains into its macro in
+any cycle in which that cycle's lookup does not read the macro. Requests read
+tag A, tag B and their own L1's back-pointer macro, probes and evictions read
+all four, and fills read the tag macro that holds their way and the
+back-pointer macros they update.
+
+A lookup must see the newest word of its set in each macro it reads. That
+word can be in the macro, in the write queue or in the write that the lookup
+ahead of it is building in DC. We capture it in RD, newest first (the write
+being built in DC, then the write queue from newest to oldest, then the macro
+data), and apply it in DC. The capture has to happen in RD because a queued
+write may drain during the lookup's RD cycle and would then be in neither the
+queue nor the word read in AR.
+
+As an example, take two first-touch reads of different lines in the same set
+of bank 0, in AR in cycles 20 and 21. Both rewrite the same back-pointer D
+word. The second read's macro data comes from cycle 21, before the first
+read's write exists. In RD in cycle 22 it captures that write from DC, so in
+DC in cycle 23 it builds its write on top of it and both back-pointers
+survive.
+
+When a bank's write queue holds as many entries as the drain threshold
+(``CONFIG[2:0]``, default 3), the bank grants no lookup for one cycle and the
+oldest write drains.
+
+Fill tracker
+------------
+
+The tracker holds ``TRACKER_ENTRIES`` fills in flight. An entry is allocated
+when a request misses and freed when its fill is installed. It holds a valid
+bit, the line address, the requesting L1 with its opcode and synonym, a waiter
+slot for the other L1, one replay slot, and a flag that the fill has arrived.
+The request head and the probe head are compared with every entry in AR, and
+the match is registered for DC. The entry number travels to the mesh stop in
+the way and state fields of the miss result and comes back in the fill.
+
+These rules order lookups of one line against a fill in flight:
+
+* A read or fetch from the other L1 that matches an entry whose own request
+  was a read or fetch, with the waiter slot empty, is merged. Its result says
+  merged, and the fill installs back-pointers for both L1s.
+* Any other request that matches an entry (the same L1 under another synonym,
+  or a read for ownership) is parked in the replay slot without a result. It
+  replays as an ordinary lookup once the fill is installed, so it then hits
+  and takes its back-invalidate. A request that finds the replay slot taken
+  waits at the head of the request queue.
+* A replay that misses again (a probe took the line in between) keeps the
+  entry and gives a miss result with the same entry number, and the mesh stop
+  fills it again.
+* A probe never waits for a tracker entry, because no L1 holds a line whose
+  fill has not arrived. It does wait while an arrived fill of its line is not
+  yet installed.
+* Evictions and fills are processed in arrival order, so an eviction of a way
+  always comes before the fill into it.
+
+A read for ownership that hits a shared line cannot be granted ownership by
+the L2, so it is taken as a miss. The way becomes invalid, the L1 copies are
+back-invalidated and a tracker entry is allocated.
+
+These rules are model-checked in Murphi, and ``make model`` runs the checks.
+The message model covers two L1s that may each send a second miss, one line
+under two synonym positions, one tracker entry and the mesh stop, with data
+delivery to the L1s. The bank pipeline model runs one bank cycle by cycle
+with its write queue, forwarding, holds and tracker. What each model leaves
+out and what it found are recorded with the models.
+
+Probe credits return in probe arrival order, one as each probe completes,
+together with ``ms_snp_status`` (hit, way and state before the probe). A
+message completes when its lookup has finished and its back-invalidate, if it
+sends one, has been accepted at the west pins. Class 1 has its own queue and
+credits and never waits behind class 0.
+
+Throughput
+----------
+
+Each bank does one lookup a cycle and the request input takes one request a
+cycle, so requests at random banks sustain one lookup a cycle. The
+back-pointer write of a first-touch hit needs a cycle in which its macro is
+not read. A stream of first-touch hits from one L1 to one bank reads that
+L1's back-pointer macro in each lookup, so each write drains in a cycle that
+the threshold takes from the lookups, and the stream runs at one lookup every
+two cycles.
+
+With requests and probes both saturated, the east input is the limit. It
+carries probes and class 1 together, one message a cycle, and each miss
+brings a fill and, when its victim is valid, an eviction. With R requests and
+P probes a cycle, a miss share m and a share v of misses with a valid victim:
+
+   P ≤ 1 − R·m·(1+v)
+
+Bank conflicts take a further share. The request head and the east head fall
+in one bank a quarter of the time and one of them then waits, so two
+saturated inputs give about 1.75 lookups a cycle rather than 2.
+
+A worked example with R = 1, m = 0.08 and v = 0.5:
+
+* Class 1 takes R·m·(1+v) = 0.12 of the east input (0.08 fills and 0.04
+  evictions), so P ≤ 0.88.
+* Requests and probes together are at most 1.88 of the 2.0 messages a cycle
+  that the two inputs carry.
+* With bank conflicts the block does about 1.75 lookups a cycle, of which
+  requests and probes are about 1.75 × 1.88 / 2.0 ≈ 1.65.
+
+That leaves a margin over the 1.5 target. At m = 0.25 with all victims
+valid, class 1 takes half of the east input, requests and probes together are
+at most 1.5 before any conflict, and the target is lost. The mixed run
+therefore preloads a working set that fits in the L2, sends requests at random
+lines of it and probes at random lines of which a stated share is resident,
+and keeps m below 0.1.
+
+The testbench prints these figures, each on a ``FIGURE`` line.
+
+=============================  ==========================  ==================================================
+figure                         run                         bound and definition
+=============================  ==========================  ==================================================
+request_lookups_per_cycle      ``+test=requests``          at least 1.0, requests alone at one a cycle at
+                                                           random lines of a preloaded working set
+mixed_lookups_per_cycle        ``+test=workload``          at least 1.5, every message accepted at the
+                                                           request input and the east input per cycle
+mixed_miss_share               ``+test=workload``          m, printed beside the figure
+mixed_victim_share             ``+test=workload``          v, printed beside the figure
+mixed_fill_latency_cycles      ``+test=workload``          fill latency of the mesh stop model
+request_latency_cycles         ``+test=latency``           at most 5, expected 4
+snoop_latency_cycles           ``+test=latency``           at most 5, expected 4
+mbist_cycles                   ``+test=mbist``             at most 6,000, from the start write to the status
+                                                           read that sees done
+=============================  ==========================  ==================================================
+
+Clocks, resets and modes
+------------------------
+
+==============  =====================  ==================================================
+clock           period                 domain
+==============  =====================  ==================================================
+``core_clk``    1.176 ns (850 MHz)     everything but the AHB-Lite slave
+``hclk``        2.5 ns (400 MHz)       AHB-Lite slave, ``ID`` and ``CONFIG``
+==============  =====================  ==================================================
+
+The two clocks are asynchronous. Configuration crosses into the core domain
+by a request and acknowledge handshake with held data, and register reads
+and the BIST start and error clear commands cross the same way. Each crossing
+goes through a handshake or a two-flop synchronizer behind its wrapper. All
+flops reset synchronously, because the ASAP7 scan flops have no asynchronous
+reset. Each reset pin passes a two-flop synchronizer on its clock, and
+``test_mode`` selects the pin directly. The clock gate wrapper ORs the
+synchronized reset into its enable, so that gated flops see their reset.
+
+Core reset alone
+^^^^^^^^^^^^^^^^
+
+``core_rst_n`` may fall at any time. Once the synchronizer passes it, the core
+domain is in reset, ``l1_req_ready``, ``l1_binv_valid``, ``ms_rsp_valid`` and
+``ms_snp_credit`` are low, and ``l1_req_valid`` and ``ms_snp_valid`` are
+ignored. The same reset clears the L1s' ports and this core's mesh stop port,
+so both sides of the credit channel start from zero.
+
+When the reset is released, the BIST controller writes the invalid word into
+all 256 words of each macro, one address a cycle in all 16 macros at once.
+Only after this sweep does the block return eight credits of each class, one a
+cycle with ``ms_snp_status`` at zero, and raise ``l1_req_ready``. A reset in
+mid-traffic therefore empties the tags, the back-pointers, the tracker and
+the queues together, and nothing owed from before the reset is sent. A fill
+that still arrives for an entry that is now free is dropped and counted in
+``ERRORS``, and its credit returns.
+
+While the core domain is in reset or sweeping, an AHB-Lite access to a
+core-domain register completes with an ERROR response. ``ID`` and ``CONFIG``
+answer as usual. ``CONFIG`` keeps its value, and the slave sends it to the core
+domain again during the sweep, so the core leaves the sweep with the value
+software last wrote. The counters, ``ERRORS`` and the BIST results are cleared.
+
+AHB-Lite reset alone
+^^^^^^^^^^^^^^^^^^^^
+
+``hresetn`` alone resets the slave and ``CONFIG``. Once the slave leaves
+reset, it sends the default configuration to the core domain. The core domain
+keeps running, and its counters and BIST status are kept. A BIST run in
+progress carries on, because its start reached the core domain as a pulse.
+
+Modes
+^^^^^
+
+=========  ==========================================  =========================================
+mode       clocks                                      set by
+=========  ==========================================  =========================================
+func       ``core_clk`` 1.176 ns, ``hclk`` 2.5 ns      ``test_mode`` and ``scan_enable`` low
+mbist      as func                                     collar select held high by case analysis
+                                                       on the output of ``u_select_buf``
+shift      both clock pins at 10 ns from one tester    ``test_mode`` and ``scan_enable`` high
+           clock
+=========  ==========================================  =========================================
+
+Each mode has a constraint set. In mbist the collars select the BIST
+controller by case analysis on one named, dont-touch buffer in the controller,
+so the controller's paths through the collars into the macros are timed at
+850 MHz. The reset sweep runs on the same paths.
+
+Test
+----
+
+MBIST
+^^^^^
+
+A BIST controller near the north edge runs March C- on all 16 macros in
+parallel, with words of all zeros or all ones: up (w0), up (r0, w1), up (r1,
+w0), down (r0, w1), down (r1, w0), up (r0). The tag and back-pointer macros
+have the same depth, so one address sequence serves both. The run takes
+10 × 256 = 2,560 operations, and with the synchronization of the start and the
+status read it comes to about 2,600 core cycles against the 6,000-cycle boot
+budget.
+
+Software starts the run by writing ``BIST_CTRL``. The start reaches the core
+domain as a pulse, so a later ``hresetn`` cannot cut the run short. The start
+closes admission to new L1 requests and probes but keeps evictions, fills and
+replays moving until the tracker, the pipeline and the queues are empty. Only
+then does the controller take the macros. Pass, busy, done, the fail flag of
+each macro and the cycle count are core-domain registers. The run ends with
+all words at zero, which is the invalid encoding, so the run also clears the
+back-pointers. For that reason BIST may only be started at boot or after the
+L1s have been flushed.
+
+Collars
+^^^^^^^
+
+Each macro has a collar with 2:1 muxes on address, enable, write enable and
+write data, and a comparator on the read data with a sticky fail flag. The
+collar adds no register to the functional path. In scan mode (``test_mode``
+high) the read data seen by the logic comes from a register that captures the
+macro's inputs, so the logic on both sides of the macro is observed and
+controlled by scan.
+
+Scan
+^^^^
+
+Full scan uses eight chains, balanced within 10% of each other and stitched
+in placement order. Where a chain passes from the ``hclk`` tree to the
+``core_clk`` tree it goes through a lockup latch, because in shift both trees
+hang off one tester clock with unbalanced insertion delays. The clock gates
+are ICGs behind a wrapper with their test enable on ``scan_enable``, so gated
+flops shift. There is a gate on each tracker entry and on each queue.
+
+Sizes and margins
+-----------------
+
+Macro area
+^^^^^^^^^^
+
+=====================  ============  ===========  =======  ==========
+macro                  size (um)     area (um2)   count    total (um2)
+=====================  ============  ===========  =======  ==========
+``fakeram_256x128``    16.72 × 84    1,404.5      8        11,235.8
+``fakeram7_256x32``    8.36 × 42     351.1        8        2,809.0
+total                                                      14,044.8
+=====================  ============  ===========  =======  ==========
+
+Cells
+^^^^^
+
+The size target of 48,000 cells is taken as synthesized logic cells, buffers
+and ties aside, which is what the sign-off size check counts. Repair buffers
+come on top and are reported separately. Before the first synthesis we
+estimate the logic by unit, with 32 tracker entries.
+
+=========================================================  ======  =====  ===========
+unit                                                       cells   flops  area (um2)
+=========================================================  ======  =====  ===========
+fill tracker, 32 entries at about 375 cells each           12,000  1,760  1,500
+four bank pipelines, write queues and hazard compares      13,000  3,840  2,200
+16 collars with comparators and scan bypass                5,800   1,300  850
+queues, credits and admission                              5,000   1,800  950
+BIST controller, AHB-Lite slave, counters, crossings       4,000   700    550
+total                                                      39,800  9,400  6,000
+=========================================================  ======  =====  ===========
+
+A tracker entry is about 55 flops, two 38-bit address compares of about 50
+cells each, and the load, read-out and control logic. The area counts each
+flop as a scan flop (``SDFHx1``, 0.36 um2) and the other cells at an average
+of 0.085 um2, between a ``NAND2xp5`` (0.058 um2) and an ``AO22x1``
+(0.131 um2). That gives 3,400 um2 of flops and 2,600 um2 of other cells.
+
+``TRACKER_ENTRIES`` is the sizing parameter, within 16 to 48 (entry numbers
+fit in six bits). At the first synthesis we count the logic cells and set it
+to bring the block nearest 48,000. By the table, 48 entries give about 45,800,
+so the rule may well end at 48. If 48 entries still fall short, the planned
+size is corrected to the measured count. Nothing is padded and no function is
+cut. ``TRACKER_ENTRIES`` is set at the first synthesis and recorded, with the
+measured cell count, in the runs table.
+
+Timing budgets
+^^^^^^^^^^^^^^
+
+Setup is signed off at SS (0.63 V, 100 C) with 35 ps of setup uncertainty and
+5% OCV on cells and nets. The macros have a typical view only (0.7 V, 25 C),
+so their delays carry a 10% derate instead, and any figure that rests on
+them is an estimate. Their clock-to-output is 218 ps in the view and 240 ps
+with the derate, and their input setup 50 ps and 55 ps.
+
+One core cycle leaves 1176 − 35 = 1141 ps. The 5% late derate on the data
+path leaves about 1141 / 1.05 ≈ 1,087 ps of underated delay per stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 14 14
+
+   * - stage and path
+     - estimate (underated unless marked)
+     - derated
+     - margin
+   * - AR: head register to the far macro address
+     - logic 300 ps, wire up to 120 ps, macro setup 50 ps (55 ps derated),
+       an estimate
+     - 496 ps
+     - 645 ps
+   * - RD: macro clock to the compare register
+     - macro 218 ps (240 ps derated), bypass mux, compare and parity 300 ps,
+       an estimate
+     - 555 ps
+     - 586 ps
+   * - DC: decision to the output queue at the far edge
+     - logic 350 ps, wire up to 135 ps
+     - 509 ps
+     - 632 ps
+
+The logic figures include the flops' clock-to-output and setup. The margins
+look wide, but the macro view is typical-only, the wire lengths come from the
+floorplan and not from placement, and the collar muxes and the read-data
+comparator land on the AR and RD paths. The tracker compare in AR
+fans the request and probe heads out to every entry. If placed timing shows
+otherwise, the fifth cycle of the latency budget is spent on a repeater
+register between DC and OUT.
+
+The ports leave this much of the cycle inside the block:
+
+===============  ================  =================  ==========================================
+ports            outside budget    inside (1141 ps)   stage
+===============  ================  =================  ==========================================
+west (``l1_*``)  470 ps            671 ps             pin to IN register, OUT register to pin
+east (``ms_*``)  590 ps            551 ps             pin to IN register, OUT register to pin
+AHB-Lite         1,250 ps          1,215 ps on hclk   slave registers
+===============  ================  =================  ==========================================
+
+Each input meets a register first and each output is driven from the head
+register of its queue, so these paths are short wires near the edge. Flops
+and clock buffers use LVT, logic LVT and RVT, and SLVT only where repair needs
+it, with a project script holding SLVT to at most 25% of cells.
+
+Floorplan
+---------
+
+The core area comes from 53% starting utilization of macros and cells:
+(14,045 + 6,000) / 0.53 ≈ 37,820 um2. With the height 1.5 times the width,
+that is about 159 um wide and 238 um tall. The first synthesis replaces the
+cell estimate, and the core is resized from it with the same rule.
+
+============================  ===========================================================
+region                        contents
+============================  ===========================================================
+four corners                  bank 0 south-west, bank 1 south-east, bank 2 north-west,
+                              bank 3 north-east
+middle band (y 84 to 154)     request input and back-invalidate queue at the west, tracker
+                              and arbiters in the centre, probe input and result queue at
+                              the east
+south centre column           DC logic and write queues of banks 0 and 1
+north centre column           DC logic and write queues of banks 2 and 3, AHB-Lite slave,
+                              BIST controller, counters and crossings
+============================  ===========================================================
+
+Each bank group places, from the die edge inward, the stacked pair of
+back-pointer macros (2 × 42 um tall, as tall as a tag macro), then tag A, then
+tag B. After each macro a channel of 7 um holds its collar, compare logic and
+RD registers, with a row halo of 1 um inside the group. That leaves 5 um of
+rows. A tag collar with its compare logic is about 150 um2 of cells, which at
+70% density over the 84 um height needs 150 / 0.7 / 84 ≈ 2.6 um of rows. A
+group is then 8.36 + 7 + 16.72 + 7 + 16.72 + 7 = 62.8 um wide, which leaves a
+centre column of about 33 um. The groups are 84 um tall, which leaves a
+middle band of about 70 um.
+
+The macro pins all lie on one edge, on M4, with the read data at the bottom,
+the write data in the middle and address, enables and clock near the top.
+Each macro faces the centre line with its address pins toward the middle
+band:
+
+======  ===========  =============
+bank    corner       orientation
+======  ===========  =============
+0       south-west   MY
+1       south-east   R0
+2       north-west   R180
+3       north-east   MX
+======  ===========  =============
+
+=========================================  =======  ============  ==================
+ports                                      edge     layers        position
+=========================================  =======  ============  ==================
+``l1_*`` (108 pins)                        west     M4 and M6     middle band
+``ms_*`` (112 pins)                        east     M4 and M6     middle band
+AHB-Lite, clocks, resets, test (108 pins)  north    M5 and M7     middle of the edge
+=========================================  =======  ============  ==================
+
+The longest wires are the request from the middle of the west edge to the
+back-pointer macro in the corner of bank 1 or 3 (about 150 um across and 80 um
+up or down, so about 230 um), and the result from bank 0 or 2 to the east
+edge, also about 230 um. They sit in separate stages, AR and DC
+respectively. The macros block M1 to M4 only, so wires cross them on M5 to M7.
+Signals use M1 to M7.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on the rows, M5 straps running north to south
+and M6 straps running east to west. The M6 straps are the block's supply pins,
+and the chip grid feeds them from above. Over each macro, further M5 straps
+reach down to its M4 supply rails. The figures below are estimates, from the
+layer resistances that the platform gives, at the typical supply of 0.7 V
+where static drop is judged.
+
+The macros draw 3 mW per tag macro and 1 mW per back-pointer macro, 32 mW in
+all. From the kit's Liberty we estimate about 15 mW for the logic (about
+1.2 fJ of clock energy per flop a cycle gives 9.6 mW for 9,400 flops, plus
+the clock tree and the logic switching, less the gated tracker and queues),
+and we size the grid for twice that, 30 mW. Over the 23,800 um2 of core
+outside the macros this is 1.8 uA/um2. A tag macro draws 3.1 uA/um2 of its
+area and a back-pointer macro 4.1 uA/um2. The power analysis of the workload
+run replaces these figures.
+
+The limit is 3% per net, 21 mV, and the drops of the chip grid and of the
+block add up. We keep the block's part under 1% (7 mV) and leave 2% (14 mV)
+for the chip grid down to the M6 pins. With the M6 pins taken as ideal
+sources, as the sign-off analysis takes them, the block's drop is the sum of
+these parts (J is the current density, p5 = 5.4 um the M5 pitch of one net,
+p6 = 10.8 um the M6 pitch of one net):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 12 12 12
+
+   * - part
+     - drop
+     - logic, 1.8 uA/um2
+     - hot spot, 5.4 uA/um2
+     - back-pointer macro
+   * - M1 and M2 rail pair between M5 straps (27.9 ohm/um)
+     - J · 0.54 · p5² · r / 8
+     - 0.10 mV
+     - 0.30 mV
+     -
+   * - stacked via from M2 to M5 (46 ohm, one cut)
+     - J · 0.54 · p5 · R
+     - 0.24 mV
+     - 0.73 mV
+     -
+   * - M5 strap between M6 straps (0.12 um wide, 3.86 ohm/um)
+     - J · p5 · p6² · r / 8
+     - 0.55 mV
+     - 1.64 mV
+     - 0.62 mV (M5 at 2.7 um)
+   * - via from M5 to M6 (two cuts, 5.9 ohm)
+     - J · p5 · p6 · R
+     - 0.62 mV
+     - 1.86 mV
+     - 0.70 mV
+   * - total
+     -
+     - 1.5 mV
+     - 4.5 mV
+     - 1.3 mV
+
+The hot spot is three times the average density, for rows packed with
+flops. The worst case, about 4.5 mV or 0.65%, is inside the block's 1%. With
+M6 fed along its length, its pitch is set by routing and not by drop. At
+0.288 um every 10.8 um the M6 straps take 2 × 0.288 / 10.8 = 5% of M6, and the
+M5 straps 2 × 0.12 / 5.4 = 4% of M5 outside the macros.
+
+The chip grid cannot feed a strap everywhere, only where its own vias land.
+Between two landing points X um apart, an M6 strap (1.32 ohm/um at 0.288 um)
+loses J · p6 · X² · r / 8. Over a back-pointer macro that is 2.9 mV at
+X = 20 um and 6.5 mV at X = 30 um. The chip grid must therefore land on each
+M6 strap at least every 20 um. A chip that fed the straps only at the west and
+east edges would lose about 80 mV across the 159 um width, which is 12%.
+Current density on the straps is not judged by sign-off and is not checked
+here.
+
+Clock tree
+----------
+
+Each clock has one register tree. ``core_clk`` enters at the middle of the
+north edge and fans out over the whole block. Each macro's clock pin joins the
+register tree of its bank's channel, not a separate macro tree, so the macro
+and the RD registers that capture its data share their last branches. This
+keeps the skew small on the RD path, which carries the macro's typical-only
+clock-to-output. The macro clock pin is 25 fF, as much as about fifty flop
+clock pins, so each macro is driven by a clock buffer next to it. The ICGs of
+the tracker entries and queues sit inside the tree, near the flops they gate.
+
+``hclk`` has a small tree in the north centre column, for the AHB-Lite slave
+and the hclk side of the crossings. In shift the tester drives
+both clock pins, and the lockup latch covers the step between the trees.
+
+The port budgets count from the mean clock arrival at the registers, so the
+input and output registers on the three edges are kept near the mean
+insertion delay of their tree.

@@ -1,0 +1,190 @@
+// Array sweep after reset and March C- self-test of all 16 macros.
+// Out of reset the controller owns the macros and writes zeros into every word, then raises
+// sweep_done. A start pulse raises bist_hold, and once the core reports its pipeline idle the
+// controller takes the macros again and runs up(w0); up(r0,w1); up(r1,w0); down(r0,w1);
+// down(r1,w0); up(r0) with one address sequence for both macro kinds. The collars compare each
+// read one cycle later, and the fail flags are latched after the last compare.
+module mbist_controller (
+  input  logic clk,
+  input  logic rst,
+  input  logic start,
+  input  logic pipeline_idle,
+
+  // to the core and the collars
+  output logic bist_hold,
+  output logic bist_active,
+  output logic bist_select,
+  output logic bist_ce,
+  output logic bist_we,
+  output logic [7:0] bist_addr,
+  output logic bist_data,
+  output logic bist_compare,
+  output logic bist_expect,
+  output logic bist_clear,
+  input  logic [15:0] fail,
+
+  // status
+  output logic busy,
+  output logic done,
+  output logic pass,
+  output logic [15:0] fail_flags,
+  output logic [15:0] cycles,
+  output logic sweep_done
+);
+
+  typedef enum logic [2:0] {
+    SWEEP,
+    IDLE,
+    DRAIN,
+    MARCH,
+    SETTLE
+  } state_t;
+
+  state_t state;
+  logic own;
+  logic [2:0] element;
+  logic write_phase;
+
+  logic element_down;
+  logic last_op;
+  logic last_address;
+  logic [2:0] next_element;
+  logic [7:0] next_address;
+  logic next_write_phase;
+
+  // March C- sequence
+  // Elements 0 and 5 have a single write or read, the others a read then a write.
+  assign element_down = element == 3'd3 || element == 3'd4;
+  assign last_op = write_phase || element == 3'd5;
+  assign last_address = element_down ? bist_addr == 8'd0 : bist_addr == 8'd255;
+
+  always_comb begin
+    next_element = element;
+    next_address = bist_addr;
+    next_write_phase = 1'b1;
+    if (last_op && !last_address) begin
+      next_address = element_down ? bist_addr - 8'd1 : bist_addr + 8'd1;
+      next_write_phase = element == 3'd0;
+    end else if (last_op) begin
+      next_element = element + 3'd1;
+      next_address = (next_element == 3'd3 || next_element == 3'd4) ? 8'd255 : 8'd0;
+      next_write_phase = 1'b0;
+    end
+  end
+
+  // sequencer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= SWEEP;
+      own <= 1'b1;
+      bist_ce <= 1'b1;
+      write_phase <= 1'b1;
+      bist_addr <= 8'd0;
+      element <= 3'd0;
+      bist_data <= 1'b0;
+      bist_hold <= 1'b0;
+      bist_clear <= 1'b0;
+      sweep_done <= 1'b0;
+      done <= 1'b0;
+      pass <= 1'b0;
+      fail_flags <= 16'd0;
+    end else begin
+      bist_clear <= 1'b0;
+      case (state)
+        SWEEP: begin
+          bist_addr <= bist_addr + 8'd1;
+          if (bist_addr == 8'd255) begin
+            state <= IDLE;
+            own <= 1'b0;
+            bist_ce <= 1'b0;
+            sweep_done <= 1'b1;
+          end
+        end
+
+        IDLE: begin
+          if (start) begin
+            state <= DRAIN;
+            bist_hold <= 1'b1;
+            bist_clear <= 1'b1;
+            done <= 1'b0;
+            pass <= 1'b0;
+            fail_flags <= 16'd0;
+          end
+        end
+
+        DRAIN: begin
+          if (pipeline_idle) begin
+            state <= MARCH;
+            own <= 1'b1;
+            bist_ce <= 1'b1;
+            write_phase <= 1'b1;
+            bist_addr <= 8'd0;
+            element <= 3'd0;
+            bist_data <= 1'b0;
+          end
+        end
+
+        MARCH: begin
+          element <= next_element;
+          bist_addr <= next_address;
+          write_phase <= next_write_phase;
+          bist_data <= next_element == 3'd1 || next_element == 3'd3;
+          if (last_op && last_address && element == 3'd5) begin
+            state <= SETTLE;
+            own <= 1'b0;
+            bist_ce <= 1'b0;
+          end
+        end
+
+        // the compare of the last read lands one cycle after it
+        SETTLE: begin
+          if (!bist_compare) begin
+            state <= IDLE;
+            bist_hold <= 1'b0;
+            done <= 1'b1;
+            pass <= fail == 16'd0;
+            fail_flags <= fail;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign bist_we = write_phase;
+  assign bist_active = own;
+  assign busy = bist_hold;
+
+  // compare of each read in the next cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bist_compare <= 1'b0;
+      bist_expect <= 1'b0;
+    end else begin
+      bist_compare <= state == MARCH && !write_phase;
+      bist_expect <= element == 3'd2 || element == 3'd4;
+    end
+  end
+
+  // run length
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycles <= 16'd0;
+    end else if (state == IDLE && start) begin
+      cycles <= 16'd0;
+    end else if (bist_hold && cycles != 16'hffff) begin
+      cycles <= cycles + 16'd1;
+    end
+  end
+
+  // Case analysis of the mbist timing mode is set on this buffer's output.
+  (* keep *)
+  BUFx4_ASAP7_75t_R u_select_buf (
+    .A(own),
+    .Y(bist_select)
+  );
+
+endmodule
