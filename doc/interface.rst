@@ -266,8 +266,11 @@ returns 8 credits of each class, one a cycle on each bit of
 ``ms_snp_credit``, with ``ms_snp_status`` at zero. After that, one credit
 returns as each message of the class completes.
 
-A message completes when its lookup has finished and its back-invalidate, if
-it sends one, has been accepted at the west pins. Class 0 credits return in
+A message completes when its lookup has finished and every back-invalidate
+that entered the back-invalidate queue up to and including its own lookup has
+been accepted at the west pins. A probe that sends no back-invalidate still
+waits for older ones, because an L1 may hold the line under an earlier
+back-invalidate that has not left yet. Class 0 credits return in
 probe arrival order, so the mesh stop reads the n-th class 0 credit after the
 initial eight as the completion of its n-th probe. Class 1 credits also
 return in arrival order. Class 1 never waits behind class 0.
@@ -393,6 +396,12 @@ outcome. Results leave in the order in which their lookups finish, which for
 requests of different banks need not be the arrival order. Each lookup's
 result and back-invalidate enter their queues in the same cycle.
 
+A result leaves only after every back-invalidate that entered the queue up to
+and including its own lookup has been accepted at the west pins. Otherwise the
+data array could send the line to an L1 that still holds an older copy under
+another synonym, and for a line held with ownership the two copies would
+diverge.
+
 Latency and rate
 ----------------
 
@@ -402,7 +411,8 @@ With no other lookup contending, the queues empty and both ready inputs high:
   in cycle ``t+4``;
 * a probe on the east pins in cycle ``t`` gives its back-invalidate on the
   west pins in cycle ``t+4``;
-* a request that sends a back-invalidate gives it in cycle ``t+4`` too.
+* a request that sends a back-invalidate gives it in cycle ``t+4`` and its
+  result in cycle ``t+5``, once the back-invalidate has been accepted.
 
 Each bank does one lookup a cycle. The request input takes one request a
 cycle and the east input one message a cycle.
