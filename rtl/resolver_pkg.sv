@@ -81,4 +81,28 @@ package resolver_pkg;
   localparam logic [31:0] ID_VALUE = 32'h5352_0100;
   localparam logic [31:0] CONFIG_DEFAULT = 32'h0001_0103;
 
+  // kinds of transfer on the register crossing
+  localparam logic [1:0] ACCESS_READ = 2'd0;
+  localparam logic [1:0] ACCESS_WRITE = 2'd1;
+  localparam logic [1:0] ACCESS_CONFIG = 2'd2;
+
+  // lookup sources, in falling arbitration priority
+  localparam int SRC_REPLACEMENT = 0;
+  localparam int SRC_REPLAY = 1;
+  localparam int SRC_PROBE = 2;
+  localparam int SRC_REQUEST = 3;
+  localparam int SOURCES = 4;
+
+  // a queue head offered to the bank arbiters
+  typedef struct packed {
+    logic [LINE_BITS-1:0] line;
+    logic l1;
+    logic own;
+    logic [1:0] synonym;
+    logic share;
+    logic fill;
+    logic [2:0] way;
+    logic [1:0] state;
+  } lookup_t;
+
 endpackage
