@@ -55,7 +55,10 @@
   ],
   "bench": {
     "top": "synonym_resolver_tb",
-    "files": [],
+    "files": [
+      "tb/reference_model.sv",
+      "tb/synonym_resolver_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
