@@ -1,7 +1,8 @@
 // SRAM collar: BIST port mux, read compare with a sticky fail flag, and a scan bypass.
-// With bist_select high the BIST controller drives the macro. With test_mode high the logic after
-// the macro reads a register that captures the macro's inputs instead of the macro itself, so scan
-// observes the logic in front of the macro and controls the logic behind it.
+// The BIST port is registered next to the macro, so the macro and the compare follow the controller
+// by one cycle while the functional port reaches the macro unregistered. With test_mode high the
+// logic after the macro reads a register that captures the macro's inputs instead of the macro
+// itself, so scan observes the logic in front of the macro and controls the logic behind it.
 module mbist_collar #(
   parameter int WIDTH = 128
 ) (
@@ -35,15 +36,56 @@ module mbist_collar #(
   input  logic [WIDTH-1:0] macro_rdata
 );
 
+  logic select_reg;
+  logic select;
+  logic ce_reg;
+  logic we_reg;
+  logic [7:0] addr_reg;
+  logic data_reg;
+  logic compare_reg;
+  logic expect_reg;
+  logic clear_reg;
   logic [WIDTH-1:0] input_spread;
   logic [WIDTH-1:0] bypass_word;
   logic bypass_clk;
 
+  // BIST port register
+  // The registers are kept because synthesis would otherwise merge the identical registers of
+  // all 16 collars into one set. Select is held high in reset with the enable low, so the macro
+  // stays idle until the sweep.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_reg <= 1'b1;
+      ce_reg <= 1'b0;
+    end else begin
+      select_reg <= bist_select;
+      ce_reg <= bist_ce;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    we_reg <= bist_we;
+    addr_reg <= bist_addr;
+    data_reg <= bist_data;
+    compare_reg <= bist_compare;
+    expect_reg <= bist_expect;
+    clear_reg <= bist_clear;
+  end
+
+  // The mbist constraints hold this buffer's output high to time the BIST paths into the macro.
+  (* keep *)
+  BUFx4_ASAP7_75t_R u_select_buf (
+    .A(select_reg),
+    .Y(select)
+  );
+
   // port mux
-  assign macro_ce = bist_select ? bist_ce : func_ce;
-  assign macro_we = bist_select ? bist_we : func_we;
-  assign macro_addr = bist_select ? bist_addr : func_addr;
-  assign macro_wdata = bist_select ? {WIDTH{bist_data}} : func_wdata;
+  assign macro_ce = select ? ce_reg : func_ce;
+  assign macro_we = select ? we_reg : func_we;
+  assign macro_addr = select ? addr_reg : func_addr;
+  assign macro_wdata = select ? {WIDTH{data_reg}} : func_wdata;
 
   // scan bypass
   // Address and enables are folded into the low data bits, so each macro input reaches one flop.
@@ -67,9 +109,9 @@ module mbist_collar #(
 
   // read compare
   always_ff @(posedge clk) begin
-    if (rst || bist_clear) begin
+    if (rst || clear_reg) begin
       fail <= 1'b0;
-    end else if (bist_compare && func_rdata != {WIDTH{bist_expect}}) begin
+    end else if (compare_reg && func_rdata != {WIDTH{expect_reg}}) begin
       fail <= 1'b1;
     end
   end

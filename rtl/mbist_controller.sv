@@ -2,8 +2,9 @@
 // Out of reset the controller owns the macros and writes zeros into every word, then raises
 // sweep_done. A start pulse raises bist_hold, and once the core reports its pipeline idle the
 // controller takes the macros again and runs up(w0); up(r0,w1); up(r1,w0); down(r0,w1);
-// down(r1,w0); up(r0) with one address sequence for both macro kinds. The collars compare each
-// read one cycle later, and the fail flags are latched after the last compare.
+// down(r1,w0); up(r0) with one address sequence for both macro kinds. The collars register the
+// BIST port, so the macros, bist_active and sweep_done run one cycle behind the sequencer, and the
+// fail flags are latched after the collars' last compare.
 module mbist_controller (
   input  logic clk,
   input  logic rst,
@@ -42,6 +43,8 @@ module mbist_controller (
 
   state_t state;
   logic own;
+  logic collar_own;
+  logic collar_compare;
   logic [2:0] element;
   logic write_phase;
 
@@ -97,11 +100,12 @@ module mbist_controller (
             state <= IDLE;
             own <= 1'b0;
             bist_ce <= 1'b0;
-            sweep_done <= 1'b1;
           end
         end
 
+        // the collars write the last word of the sweep in the first cycle here
         IDLE: begin
+          sweep_done <= 1'b1;
           if (start) begin
             state <= DRAIN;
             bist_hold <= 1'b1;
@@ -136,9 +140,9 @@ module mbist_controller (
           end
         end
 
-        // the compare of the last read lands one cycle after it
+        // the collars compare the last read two cycles after it
         SETTLE: begin
-          if (!bist_compare) begin
+          if (!bist_compare && !collar_compare) begin
             state <= IDLE;
             bist_hold <= 1'b0;
             done <= 1'b1;
@@ -154,9 +158,21 @@ module mbist_controller (
     end
   end
 
+  assign bist_select = own;
   assign bist_we = write_phase;
-  assign bist_active = own;
+  assign bist_active = collar_own;
   assign busy = bist_hold;
+
+  // collar timing
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      collar_own <= 1'b1;
+      collar_compare <= 1'b0;
+    end else begin
+      collar_own <= own;
+      collar_compare <= bist_compare;
+    end
+  end
 
   // compare of each read in the next cycle
   always_ff @(posedge clk) begin
@@ -179,12 +195,5 @@ module mbist_controller (
       cycles <= cycles + 16'd1;
     end
   end
-
-  // Case analysis of the mbist timing mode is set on this buffer's output.
-  (* keep *)
-  BUFx4_ASAP7_75t_R u_select_buf (
-    .A(own),
-    .Y(bist_select)
-  );
 
 endmodule
