@@ -325,16 +325,16 @@ Modes
 mode       clocks                                      set by
 =========  ==========================================  =========================================
 func       ``core_clk`` 1.176 ns, ``hclk`` 2.5 ns      ``test_mode`` and ``scan_enable`` low
-mbist      as func                                     collar select held high by case analysis
-                                                       on the output of ``u_select_buf``
+mbist      as func                                     each collar's select held high by case
+                                                       analysis on its ``u_select_buf``
 shift      both clock pins at 10 ns from one tester    ``test_mode`` and ``scan_enable`` high
            clock
 =========  ==========================================  =========================================
 
-Each mode has a constraint set. In mbist the collars select the BIST
-controller by case analysis on one named, dont-touch buffer in the controller,
-so the controller's paths through the collars into the macros are timed at
-850 MHz. The reset sweep runs on the same paths.
+Each mode has a constraint set. In mbist every collar selects the BIST
+controller by case analysis on its own named, dont-touch select buffer
+(``u_select_buf``), so the BIST paths through the collars into the macros are
+timed at 850 MHz. The reset sweep runs on the same paths.
 
 Test
 ----
@@ -365,7 +365,13 @@ Collars
 
 Each macro has a collar with 2:1 muxes on address, enable, write enable and
 write data, and a comparator on the read data with a sticky fail flag. The
-collar adds no register to the functional path. In scan mode (``test_mode``
+collar registers the controller's signals (select, enable, write enable,
+address, data, compare, expect and clear) next to its macro. The controller's
+wires run to 16 macros spread over the die, and the select and data bit fan
+out to every mux of a collar, so without these registers the select alone
+missed the period by 479 ps at the first global placement (run record
+*Collar select fan-out at the first global placement*). The BIST sequence is
+one cycle later for it. The collar adds no register to the functional path. In scan mode (``test_mode``
 high) the read data seen by the logic comes from a register that captures the
 macro's inputs, so the logic on both sides of the macro is observed and
 controlled by scan.

@@ -27,3 +27,16 @@ sdc = ["constraints/mbist.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Port drivers and loads: an adjacent block's BUFx4 output and one of its inputs plus wire
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Scan shift at 10 ns: the tester's budget on every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -1,0 +1,135 @@
+# Build and check synonym_resolver
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+PROJECT := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(PROJECT)/build/flow
+NUM_CORES ?= 6
+TRACKER_ENTRIES ?= 16
+RTL_DIR ?= $(PROJECT)/rtl
+OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
+
+# The platform overwrites DONT_USE_CELLS, so it is passed on the command line.
+# DFFHQx4 has no scan twin, and every flop is swapped for SDFH later.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(BUILD)/orfs \
+	NUM_CORES=$(NUM_CORES) TRACKER_ENTRIES=$(TRACKER_ENTRIES) RTL_DIR=$(RTL_DIR) \
+	DONT_USE_CELLS="$(DONT_USE)"
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/synonym_resolver/base
+
+.PHONY: FORCE
+FORCE:
+
+# Content keys
+# The checkout is laid out afresh in every session, so file times say nothing. Each stage
+# keeps a key of its inputs' content and runs again only when that key changes.
+define key_rule
+$(BUILD)/$(1).key: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) | cut -c1-64; echo "$(3)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "key: $(1) changed"; fi
+endef
+
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+SDC_FILES = $(wildcard constraints/*.sdc)
+STAGE_SETTINGS = $(NUM_CORES) $(FLOW_HOME)
+
+$(eval $(call key_rule,synth,$(RTL_FILES) flow/config.mk flow/count_cells.tcl,$(TRACKER_ENTRIES) $(DONT_USE) $(STAGE_SETTINGS)))
+$(eval $(call key_rule,floorplan,flow/common.tcl flow/floorplan.tcl,$(STAGE_SETTINGS)))
+$(eval $(call key_rule,macros,flow/common.tcl flow/macro_place.tcl,$(STAGE_SETTINGS)))
+$(eval $(call key_rule,pins,flow/common.tcl flow/pins.tcl,$(STAGE_SETTINGS)))
+$(eval $(call key_rule,pdn,flow/common.tcl flow/pdn.tcl,$(STAGE_SETTINGS)))
+$(eval $(call key_rule,taps,flow/common.tcl flow/taps.tcl,$(STAGE_SETTINGS)))
+$(eval $(call key_rule,scan,flow/common.tcl flow/scan_swap.tcl,$(STAGE_SETTINGS)))
+$(eval $(call key_rule,global_place,flow/common.tcl flow/global_place.tcl $(SDC_FILES),$(STAGE_SETTINGS)))
+$(eval $(call key_rule,detail_place,flow/common.tcl flow/detail_place.tcl $(SDC_FILES),$(STAGE_SETTINGS)))
+
+STAGE_RUN = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
+
+# Synthesis by ORFS
+$(BUILD)/1_synth.v: $(BUILD)/synth.key
+	@mkdir -p $(BUILD)/logs
+	rm -rf $(ORFS_RESULTS)
+	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	NETLIST=$@ REPORT=$(BUILD)/synth_cells.txt $(OPENROAD) flow/count_cells.tcl
+
+# Placement stages, each from the one before
+$(BUILD)/floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/floorplan.key
+	$(call STAGE_RUN,floorplan,floorplan)
+$(BUILD)/macros.odb: $(BUILD)/floorplan.odb $(BUILD)/macros.key
+	$(call STAGE_RUN,macros,macro_place)
+$(BUILD)/pins.odb: $(BUILD)/macros.odb $(BUILD)/pins.key
+	$(call STAGE_RUN,pins,pins)
+$(BUILD)/pdn.odb: $(BUILD)/pins.odb $(BUILD)/pdn.key
+	$(call STAGE_RUN,pdn,pdn)
+$(BUILD)/taps.odb: $(BUILD)/pdn.odb $(BUILD)/taps.key
+	$(call STAGE_RUN,taps,taps)
+$(BUILD)/scan.odb: $(BUILD)/taps.odb $(BUILD)/scan.key
+	$(call STAGE_RUN,scan,scan_swap)
+$(BUILD)/global_place.odb: $(BUILD)/scan.odb $(BUILD)/global_place.key
+	$(call STAGE_RUN,global_place,global_place)
+$(BUILD)/detail_place.odb: $(BUILD)/global_place.odb $(BUILD)/detail_place.key
+	$(call STAGE_RUN,detail_place,detail_place)
+
+.PHONY: synth floorplan macros pins pdn taps scan global_place detail_place
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/floorplan.odb
+macros: $(BUILD)/macros.odb
+pins: $(BUILD)/pins.odb
+pdn: $(BUILD)/pdn.odb
+taps: $(BUILD)/taps.odb
+scan: $(BUILD)/scan.odb
+global_place: $(BUILD)/global_place.odb
+detail_place: $(BUILD)/detail_place.odb
+
+# Timing of each mode at the slow corner
+# A mode fails on an unconstrained endpoint or on a constraint that names nothing.
+MODES := func mbist shift
+PLACED := detail_place
+# With SKIP_CHAIN=1 the checks take the placed database as it is, so that CI judges one snapshot
+# while the RTL keeps moving.
+PLACED_ODB := $(if $(SKIP_CHAIN),,$(BUILD)/$(PLACED).odb)
+define mode_rule
+$(BUILD)/reports/$(1)_summary.txt: $(PLACED_ODB) constraints/$(1).sdc constraints/at_speed.sdc constraints/electrical.sdc flow/report_modes.tcl
+	@mkdir -p $(BUILD)/reports
+	MODE=$(1) STAGE=$(PLACED) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 2 flow/report_modes.tcl > $(BUILD)/logs/mode_$(1).log 2>&1 || { tail -20 $(BUILD)/logs/mode_$(1).log; exit 1; }
+	@if grep -E "not found|matches nothing" $(BUILD)/logs/mode_$(1).log; then echo "$(1): a constraint names nothing"; rm -f $$@; exit 1; fi
+	@grep -E "^mode |^report_modes:" $(BUILD)/logs/mode_$(1).log
+endef
+$(foreach mode,$(MODES),$(eval $(call mode_rule,$(mode))))
+
+.PHONY: modes check early image ci-flow
+modes: $(foreach mode,$(MODES),$(BUILD)/reports/$(mode)_summary.txt)
+
+# Floorplan targets on the placed database
+check: $(PLACED_ODB)
+	FLOORPLAN=$(BUILD)/floorplan.odb PLACED=$(BUILD)/$(PLACED).odb FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit flow/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 || { grep -E "FAIL|Error" $(BUILD)/logs/check_floorplan.log; exit 1; }
+	@grep -E "^check" $(BUILD)/logs/check_floorplan.log | grep -v "check: pass  bank"
+
+# Constraints and taps by sign-off, before routing
+early: $(PLACED_ODB)
+	signoff run signoff/synonym_resolver.toml -j $(NUM_CORES) --early $(BUILD)/$(PLACED).odb --out build/signoff_early
+
+# Layout picture
+# OpenROAD's own image export needs a display here, so KLayout draws it from the DEF.
+image: $(PLACED_ODB)
+	STAGE=$(PLACED) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/export_def.tcl > $(BUILD)/logs/image.log 2>&1
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=$(BUILD)/$(PLACED).def -rd png_file=runs/placement.png -rd width=800 -r flow/image.py >> $(BUILD)/logs/image.log 2>&1
+
+# CI: synthesis through placement, then the checks; the three modes run side by side on two threads each
+ci-flow:
+	$(MAKE) --no-print-directory $(BUILD)/$(PLACED).odb
+	rm -f $(foreach mode,$(MODES),$(BUILD)/reports/$(mode)_summary.txt)
+	$(MAKE) --no-print-directory -j 3 modes SKIP_CHAIN=1
+	$(MAKE) --no-print-directory check SKIP_CHAIN=1
+	$(MAKE) --no-print-directory early SKIP_CHAIN=1
+
+# Landing check
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,89 @@
+Runs
+====
+
+Each row is one run of the flow on the full RTL, newest last. WNS and TNS are
+setup at SS with placement parasitics and ideal clocks, in ps. Hold, DRC and
+routed overflow wait for the clock tree and the router, so their columns stay
+empty until then. Area is the placed cell area with taps and buffers, and its
+utilization of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - WNS func / mbist / shift
+     - TNS func
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synthesis, 32 entries
+     - 69,827 logic cells
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - `synth_tracker_entries.rst`_
+   * - synthesis, 16 entries
+     - 65,700 logic cells
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - `synth_tracker_entries.rst`_
+   * - first global placement
+     - 56,536 logic cells
+     - global placement, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - `select_buffer.rst`_
+   * - first detailed placement
+     - 54,171 logic cells
+     - detailed placement
+     - -475 / -356 / +6962
+     - -782,360
+     -
+     - 1.8 (placer)
+     -
+     - 23,631 um2, 56%
+     - `constraints_bringup.rst`_, `select_fanout.rst`_
+   * - floorplan check, bad input
+     - 54,171 logic cells
+     - check
+     -
+     -
+     -
+     -
+     -
+     -
+     - `check_floorplan.rst`_
+   * - CI flow
+     - 55,249 logic cells
+     - detailed placement, early sign-off
+     - -7.0 / -7.0 / +7216
+     - -7.0
+     -
+     - 5.7 (placer)
+     -
+     - 23,602 um2, 55%
+     - `placement.rst`_
+
+.. _synth_tracker_entries.rst: synth_tracker_entries.rst
+.. _select_buffer.rst: select_buffer.rst
+.. _constraints_bringup.rst: constraints_bringup.rst
+.. _check_floorplan.rst: check_floorplan.rst
+.. _placement.rst: placement.rst
+.. _select_fanout.rst: select_fanout.rst
