@@ -471,8 +471,9 @@ handshake.
      - ``CONFIG``
      - hclk
      - RW
-     - [2:0] write queue drain threshold (1 to 4, default 3; 0 reads as
-       written and acts as 1), [8] parity check enable (default 1), [16]
+     - [2:0] write queue drain threshold (1 to 6, default 5; 0 acts as 1
+       and 7 as 6, and both read as written), [8] parity check enable
+       (default 1), [16]
        event counter enable (default 1)
    * - 0x008
      - ``STATUS``

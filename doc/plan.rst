@@ -139,11 +139,16 @@ pipeline stages and replacement queue entries, not against the whole tracker.
 Write queues and forwarding
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each bank has a write queue of four entries. A write drains into its macro in
-any cycle in which that cycle's lookup does not read the macro. Requests read
-tag A, tag B and their own L1's back-pointer macro, probes and evictions read
-all four, and fills read the tag macro that holds their way and the
-back-pointer macros they update.
+Each bank has a write queue of six entries, and an entry holds the words that
+one lookup writes. A word drains into its macro in any cycle in which that
+cycle's lookup does not read the macro. Every lookup reads both tag macros, so
+tag words drain only in a cycle without a grant. Reads and fetches read their
+own L1's back-pointer macro, and reads for ownership, probes, evictions and
+fills read both. A lookup reserves an entry from its grant to DC, so the
+queue needs room for the two lookups in RD and DC beside the queued words.
+With four entries that reservation stopped a random request stream 2.2% of
+the time; six entries and a drain threshold of five let it run at one request
+a cycle (bench run ``test=requests``).
 
 A lookup must see the newest word of its set in each macro it reads. That
 word can be in the macro, in the write queue or in the write that the lookup
@@ -161,7 +166,7 @@ DC in cycle 23 it builds its write on top of it and both back-pointers
 survive.
 
 When a bank's write queue holds as many entries as the drain threshold
-(``CONFIG[2:0]``, default 3), the bank grants no lookup for one cycle and the
+(``CONFIG[2:0]``, default 5), the bank grants no lookup for one cycle and the
 oldest write drains.
 
 Fill tracker

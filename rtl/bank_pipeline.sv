@@ -1,9 +1,10 @@
 // Lookup pipeline of one bank: AR, RD and DC.
 // AR grants one admitted head a cycle by fixed priority and sends its set to the macros it reads,
 // while queued writes drain into the other macros. RD takes the newest word of each macro from the
-// write queue or the macro and compares the eight ways. DC decides, builds the writes on the newest
-// words (the entry pushed one cycle earlier may hold a different line of the same set), and hands
-// the result, back-invalidate, completion and tracker update to the core.
+// write queue or the macro and compares the eight ways. DC reads out the selected way, decides,
+// builds the writes on the newest words (the entry pushed one cycle earlier may hold a different
+// line of the same set), and hands the result, back-invalidate, completion and tracker update to
+// the core.
 module bank_pipeline
   import resolver_pkg::*;
 #(
@@ -96,8 +97,10 @@ module bank_pipeline
   logic [1:0][BP_WORD-1:0] dc_bp;
   logic [WAYS-1:0] dc_way_select;
   logic dc_hit;
-  logic [2:0] dc_state;
-  logic [1:0][BP_WAY_BITS-1:0] dc_pointer;
+  logic [WAYS-1:0] dc_way_shared;
+  logic [WAYS-1:0] dc_way_exclusive;
+  logic [WAYS-1:0] dc_way_owned;
+  logic [1:0][WAYS-1:0] dc_pointer_odd;
   logic [WAYS-1:0] dc_tag_error;
   logic rd_valid;
   logic dc_valid;
@@ -134,7 +137,7 @@ module bank_pipeline
 
   assign bank_open = ~bist_active
                    & (wq_count < threshold)
-                   & ((wq_count + 3'(rd_valid) + 3'(dc_valid)) < 3'(WRITE_QUEUE_DEPTH));
+                   & ((4'(wq_count) + 4'(rd_valid) + 4'(dc_valid)) < 4'(WRITE_QUEUE_DEPTH));
 
   // Fixed priority: replacements, then replays, then probes, then requests. Replacements come first
   // so that fills free tracker entries and never starve, and the east input is limited by credits.
@@ -202,52 +205,36 @@ module bank_pipeline
   // way compare, a way with bad parity is invalid
   logic [WAYS-1:0] rd_hit;
   logic [WAYS-1:0] rd_tag_error;
-
-  logic [WAYS-1:0][2:0] rd_way_state;
+  logic [WAYS-1:0] rd_way_shared;
+  logic [WAYS-1:0] rd_way_exclusive;
+  logic [WAYS-1:0] rd_way_owned;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     logic [TAG_WAY_BITS-1:0] way;
     logic error;
     assign way = rd_tag[w / 4][TAG_WAY_BITS*(w%4) +: TAG_WAY_BITS];
-    assign rd_way_state[w] = way[30:28];
     assign error = ^way;
     assign rd_tag_error[w] = rd_valid & error;
     assign rd_hit[w] = rd_valid & (way[30:28] != ST_INVALID) & ~(cfg_parity_enable & error)
                      & (way[TAG_BITS-1:0] == rd_lookup.line[LINE_BITS-1:10]);
+    assign rd_way_shared[w] = way[30:28] == ST_SHARED;
+    assign rd_way_exclusive[w] = way[30:28] == ST_EXCLUSIVE;
+    assign rd_way_owned[w] = (way[30:28] == ST_EXCLUSIVE) | (way[30:28] == ST_MODIFIED);
   end
 
   // selected way: the named way for replacements, the hit way otherwise
   logic [WAYS-1:0] rd_way_select;
-  logic [2:0] rd_state;
 
   assign rd_way_select = rd_source[SRC_REPLACEMENT] ? (WAYS'(1) << rd_lookup.way) : rd_hit;
 
-  always_comb begin
-    rd_state = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      rd_state = rd_state | ({3{rd_way_select[w]}} & rd_way_state[w]);
-    end
-  end
+  // Back-pointer parity of every way, index 0 L1-D, 1 L1-I. The way select, state and pointer
+  // multiplexers sit in DC, so that RD ends at the compare.
+  logic [1:0][WAYS-1:0] rd_pointer_odd;
 
-  // back-pointers of the selected way, index 0 L1-D, 1 L1-I
-  logic [1:0][BP_WAY_BITS-1:0] rd_pointer;
-
-  for (genvar k = 0; k < 2; k++) begin : g_pointer
-    logic [WAYS-1:0][BP_WAY_BITS-1:0] nibble;
-    logic [BP_WAY_BITS-1:0] selected;
-
+  for (genvar k = 0; k < 2; k++) begin : g_pointer_odd
     for (genvar w = 0; w < WAYS; w++) begin : g_way
-      assign nibble[w] = rd_bp[k][BP_WAY_BITS*w +: BP_WAY_BITS];
+      assign rd_pointer_odd[k][w] = ^rd_bp[k][BP_WAY_BITS*w +: BP_WAY_BITS];
     end
-
-    always_comb begin
-      selected = '0;
-      for (int w = 0; w < WAYS; w++) begin
-        selected = selected | ({BP_WAY_BITS{rd_way_select[w]}} & nibble[w]);
-      end
-    end
-
-    assign rd_pointer[k] = selected;
   end
 
   always_ff @(posedge clk) begin
@@ -265,8 +252,10 @@ module bank_pipeline
     dc_bp <= rd_bp;
     dc_way_select <= rd_way_select;
     dc_hit <= |(rd_hit & rd_way_select);
-    dc_state <= rd_state;
-    dc_pointer <= rd_pointer;
+    dc_way_shared <= rd_way_shared;
+    dc_way_exclusive <= rd_way_exclusive;
+    dc_way_owned <= rd_way_owned;
+    dc_pointer_odd <= rd_pointer_odd;
     dc_tag_error <= rd_tag_error;
   end
 
@@ -304,10 +293,13 @@ module bank_pipeline
   logic [2:0] way_index;
   logic [TAG_WAY_BITS-1:0] way_old;
   logic [2:0] state_before;
+  logic state_shared;
+  logic state_exclusive;
+  logic state_owned;
+  logic way_error;
   logic [WAYS-1:0][TAG_WAY_BITS-1:0] dc_way;
 
   assign hit = dc_hit;
-  assign state_before = dc_state;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_dc_way
     assign dc_way[w] = dc_tag[w / 4][TAG_WAY_BITS*(w%4) +: TAG_WAY_BITS];
@@ -322,18 +314,33 @@ module bank_pipeline
     end
   end
 
+  assign state_before = way_old[30:28];
+  assign state_shared = |(dc_way_select & dc_way_shared);
+  assign state_exclusive = |(dc_way_select & dc_way_exclusive);
+  assign state_owned = |(dc_way_select & dc_way_owned);
+  assign way_error = |(dc_way_select & dc_tag_error);
+
   // back-pointers of the selected way, a bad parity reads as not present
   logic [1:0][BP_WAY_BITS-1:0] pointer;
   logic [1:0] pointer_error;
   logic [1:0] present;
   logic [1:0][1:0] holder;
 
-  assign pointer = dc_pointer;
-
   for (genvar k = 0; k < 2; k++) begin : g_present
-    assign pointer_error[k] = dc_pointer_read[k] & cfg_parity_enable & (^dc_pointer[k]);
-    assign present[k] = dc_pointer_read[k] & dc_pointer[k][0] & ~pointer_error[k];
-    assign holder[k] = dc_pointer[k][2:1];
+    logic [BP_WAY_BITS-1:0] selected;
+
+    always_comb begin
+      selected = '0;
+      for (int w = 0; w < WAYS; w++) begin
+        selected = selected
+                 | ({BP_WAY_BITS{dc_way_select[w]}} & dc_bp[k][BP_WAY_BITS*w +: BP_WAY_BITS]);
+      end
+    end
+
+    assign pointer[k] = selected;
+    assign pointer_error[k] = dc_pointer_read[k] & cfg_parity_enable & (|(dc_way_select & dc_pointer_odd[k]));
+    assign present[k] = dc_pointer_read[k] & pointer[k][0] & ~pointer_error[k];
+    assign holder[k] = pointer[k][2:1];
   end
 
   // request and replay
@@ -352,10 +359,10 @@ module bank_pipeline
   assign own_present = dc_lookup.l1 ? present[1] : present[0];
   assign own_holder = dc_lookup.l1 ? holder[1] : holder[0];
   assign other_present = dc_lookup.l1 ? present[0] : present[1];
-  assign shared_own = hit & dc_lookup.own & (state_before == ST_SHARED);
+  assign shared_own = hit & dc_lookup.own & state_shared;
   assign request_hit = lookup_request & hit & ~shared_own;
   assign request_miss = lookup_request & ~request_hit;
-  assign upgrade = dc_lookup.own & (state_before == ST_EXCLUSIVE);
+  assign upgrade = dc_lookup.own & state_exclusive;
   assign move_own = ~own_present | (own_holder != dc_lookup.synonym);
   assign take_other = dc_lookup.own & other_present;
 
@@ -369,14 +376,17 @@ module bank_pipeline
   logic fill_install;
 
   assign probe_invalidate = is_probe & hit & ~dc_lookup.share;
-  assign probe_downgrade = is_probe & hit & dc_lookup.share
-                         & ((state_before == ST_EXCLUSIVE) | (state_before == ST_MODIFIED));
+  assign probe_downgrade = is_probe & hit & dc_lookup.share & state_owned;
   assign remove = probe_invalidate | (is_eviction & hit) | (lookup_request & shared_own);
   assign fill_install = is_fill & fill_accept;
 
   // new tag way
   logic [TAG_WAY_BITS-1:0] way_new;
+  logic [TAG_WAY_BITS-1:0] way_fill;
   logic [2:0] state_new;
+
+  assign way_fill = {^{dc_lookup.state, dc_lookup.line[LINE_BITS-1:10]}, 1'b0, dc_lookup.state,
+                     dc_lookup.line[LINE_BITS-1:10]};
 
   always_comb begin
     state_new = state_before;
@@ -390,7 +400,7 @@ module bank_pipeline
     if (remove) begin
       way_new = '0;
     end else if (fill_install) begin
-      way_new = {^{state_new, dc_lookup.line[LINE_BITS-1:10]}, state_new, dc_lookup.line[LINE_BITS-1:10]};
+      way_new = way_fill;
     end else begin
       way_new = {^{state_new, way_old[TAG_BITS-1:0]}, state_new, way_old[TAG_BITS-1:0]};
     end
@@ -428,17 +438,30 @@ module bank_pipeline
     assign pointer_new[k] = value;
   end
 
-  // Words are written only when they change, and only words that were read.
+  // Words are written only when they change, and only words that were read, fills aside.
   logic tag_write;
   logic [1:0] pointer_write;
   logic [TAG_WORD-1:0] tag_word;
   logic [1:0][BP_WORD-1:0] bp_word;
 
-  assign tag_write = (request_hit | remove | probe_downgrade | fill_install) & (way_new != way_old);
+  // The tag word changes when the state changes, or when the hit way had bad parity and gets a
+  // fresh parity bit. Deciding this without comparing way_new keeps the parity tree off the push.
+  always_comb begin
+    if (remove) begin
+      tag_write = way_old != '0;
+    end else if (fill_install) begin
+      tag_write = 1'b1;
+    end else begin
+      tag_write = probe_downgrade | (request_hit & (upgrade | way_error));
+    end
+  end
 
+  // A fill always writes its words. The eviction or probe that emptied the way can sit in the
+  // entry pushed one cycle earlier, while the way captured in RD still shows the old line, so a
+  // compare with that way could drop the fill's write behind the older one.
   for (genvar k = 0; k < 2; k++) begin : g_pointer_write
-    assign pointer_write[k] = dc_pointer_read[k] & (request_hit | remove | fill_install)
-                            & (pointer_new[k] != pointer[k]);
+    assign pointer_write[k] = dc_pointer_read[k]
+                            & (fill_install | ((request_hit | remove) & (pointer_new[k] != pointer[k])));
   end
 
   always_comb begin

@@ -21,14 +21,15 @@ module binv_queue #(
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0][WIDTH-1:0] slots;
   logic [COUNT_BITS-1:0] next_free;
-  logic [PORTS-1:0][COUNT_BITS-1:0] position;
+  logic [PORTS-1:0][DEPTH-1:0] position;
   logic [DEPTH-1:0][PORTS-1:0] select;
   logic [DEPTH:0] held_valid;
   logic [DEPTH:0][WIDTH-1:0] held;
 
+  // the ready pin is left out of the enable
   clock_gate u_gate (
     .clk(clk),
-    .enable((|push) | pop),
+    .enable((|push) | valid[0]),
     .reset(rst),
     .test_enable(scan_enable),
     .gated_clk(gated_clk)
@@ -38,26 +39,36 @@ module binv_queue #(
   assign out_valid = valid[0];
   assign out_data = slots[0];
 
-  // slot of each push, in port order after the entries held
+  // Slot of each push, in port order after the entries held. The slots are one-hot, so each push
+  // only moves the later ports' slots on by one. The count is kept for the entries ahead.
   always_comb begin
     next_free = '0;
     for (int i = 0; i < DEPTH; i++) begin
       next_free = next_free + COUNT_BITS'(valid[i]);
     end
     for (int p = 0; p < PORTS; p++) begin
-      position[p] = next_free;
       next_free = next_free + COUNT_BITS'(push[p]);
     end
   end
 
+  assign position[0] = ~valid & {valid[DEPTH-2:0], 1'b1};
+
+  for (genvar p = 1; p < PORTS; p++) begin : g_position
+    assign position[p] = push[p-1] ? (position[p-1] << 1) : position[p-1];
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_select
     for (genvar i = 0; i < DEPTH; i++) begin : g_slot
-      assign select[i][p] = push[p] & (position[p] == COUNT_BITS'(i));
+      assign select[i][p] = push[p] & position[p][i];
     end
   end
 
-  // entries after this cycle, the count that results and completions wait for
-  assign occupancy = next_free - COUNT_BITS'(pop);
+  // Entries after this cycle, the count that results and completions wait for. The ready pin
+  // arrives late, so the pop only picks one of two counts.
+  logic [COUNT_BITS-1:0] next_free_popped;
+
+  assign next_free_popped = next_free - COUNT_BITS'(1);
+  assign occupancy = pop ? next_free_popped : next_free;
 
   // Contents without a pop. The ready pin arrives late, so a pop only picks between this and
   // the same shifted down by one slot. Free slots always hold zero, so a push is ORed in.

@@ -18,9 +18,10 @@ module entry_queue #(
   logic [DEPTH-1:0] target;
   logic [DEPTH-1:0] valid_next;
 
+  // A pop needs a head, so the late pop is left out of the enable
   clock_gate u_gate (
     .clk(clk),
-    .enable(push | pop),
+    .enable(push | valid[0]),
     .reset(rst),
     .test_enable(scan_enable),
     .gated_clk(gated_clk)

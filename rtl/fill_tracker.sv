@@ -110,8 +110,14 @@ module fill_tracker
     end
   end
 
+  // The compare is captured on every cycle and qualified in RD, which keeps the late grant away
+  // from the sixteen match flops.
+  logic [ENTRIES-1:0] request_rd_compare;
+
+  assign request_rd_match = request_rd_compare & {ENTRIES{request_rd_valid}};
+
   always_ff @(posedge clk) begin
-    request_rd_match <= match & {ENTRIES{request_grant}};
+    request_rd_compare <= match;
     request_rd_line <= request_line;
     request_rd_l1 <= request_l1;
     request_rd_own <= request_own;
@@ -354,29 +360,31 @@ module fill_tracker
   logic [ENTRY_BITS-1:0] freed;
   logic allocated;
   logic unreserve;
+  logic room_granted;
+  logic room_idle;
 
   assign allocated = |allocate;
   assign unreserve = request_dc_valid & ~allocated;
   assign freed = ENTRY_BITS'(|replay_free) + ENTRY_BITS'(|fill_free);
-  assign reserved_kept = reserved - ENTRY_BITS'(unreserve) - freed;
+  assign reserved_kept = reserved + ENTRY_BITS'(request_rd_valid) - ENTRY_BITS'(unreserve) - freed;
 
   // A granted request holds an entry until DC shows whether it allocates, so two misses in
-  // successive cycles cannot both count on the last free entry. The late grant only selects
-  // between two sums and two compares formed without it.
+  // successive cycles cannot both count on the last free entry. The count leaves out the grant of
+  // the previous cycle, which is added from request_rd_valid, and the room for either case is
+  // registered, so the grant never reaches these flops.
+  assign request_room = request_rd_valid ? room_granted : room_idle;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       in_use <= '0;
       reserved <= '0;
-      request_room <= 1'b1;
+      room_granted <= 1'b1;
+      room_idle <= 1'b1;
     end else begin
       in_use <= in_use + ENTRY_BITS'(allocated) - freed;
-      if (request_grant) begin
-        reserved <= reserved_kept + ENTRY_BITS'(1);
-        request_room <= (reserved_kept + ENTRY_BITS'(1)) < ENTRY_BITS'(ENTRIES);
-      end else begin
-        reserved <= reserved_kept;
-        request_room <= reserved_kept < ENTRY_BITS'(ENTRIES);
-      end
+      reserved <= reserved_kept;
+      room_granted <= (reserved_kept + ENTRY_BITS'(1)) < ENTRY_BITS'(ENTRIES);
+      room_idle <= reserved_kept < ENTRY_BITS'(ENTRIES);
     end
   end
 

@@ -397,51 +397,90 @@ module resolver_core
     .pop(result_pop)
   );
 
-  // Slot reservations. Grants arrive late, so the room vectors are thermometers that each grant
-  // shifts down by one slot, after the releases and departures have shifted them up.
-  logic [RSP_QUEUE_DEPTH:1] result_room_next;
-  logic [BINV_QUEUE_DEPTH:1] binv_room_next;
-
-  always_comb begin
-    result_room_next = result_room;
-    binv_room_next = binv_room;
-    for (int b = 0; b < BANKS; b++) begin
-      if (result_release[b]) begin
-        result_room_next = {result_room_next[RSP_QUEUE_DEPTH-1:1], 1'b1};
-      end
-      if (binv_release[b]) begin
-        binv_room_next = {binv_room_next[BINV_QUEUE_DEPTH-1:1], 1'b1};
-      end
-    end
-    if (result_pop) begin
-      result_room_next = {result_room_next[RSP_QUEUE_DEPTH-1:1], 1'b1};
-    end
-    if (binv_pop) begin
-      binv_room_next = {binv_room_next[BINV_QUEUE_DEPTH-1:1], 1'b1};
-    end
-    if (request_pop) begin
-      result_room_next = result_room_next >> 1;
-      binv_room_next = binv_room_next >> 1;
-    end
-    if (replay_pop) begin
-      result_room_next = result_room_next >> 1;
-      binv_room_next = binv_room_next >> 1;
-    end
-    if (probe_pop) begin
-      binv_room_next = binv_room_next >> 1;
-    end
-    if (replacement_pop & ~replacement_fill) begin
-      binv_room_next = binv_room_next >> 1;
-    end
-  end
+  // Slot reservations
+  // The room vectors are thermometers, and bit k is set while at least k slots are neither queued
+  // nor reserved. The registers hold the room before the grants of the previous cycle, which are
+  // registered as pops and taken off at the start of the next cycle. So no grant reaches a room
+  // register, and the releases and departures from DC move the room up at the end.
+  logic [RSP_QUEUE_DEPTH:1] result_held;
+  logic [BINV_QUEUE_DEPTH:1] binv_held;
+  logic request_popped;
+  logic replay_popped;
+  logic probe_popped;
+  logic eviction_popped;
+  logic [2:0] result_down;
+  logic [2:0] binv_down;
+  logic [2:0] result_up;
+  logic [2:0] binv_up;
+  logic [RSP_QUEUE_DEPTH:1] result_held_next;
+  logic [BINV_QUEUE_DEPTH:1] binv_held_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      result_room <= '1;
-      binv_room <= '1;
+      request_popped <= 1'b0;
+      replay_popped <= 1'b0;
+      probe_popped <= 1'b0;
+      eviction_popped <= 1'b0;
     end else begin
-      result_room <= result_room_next;
-      binv_room <= binv_room_next;
+      request_popped <= request_pop;
+      replay_popped <= replay_pop;
+      probe_popped <= probe_pop;
+      eviction_popped <= replacement_pop & ~replacement_fill;
+    end
+  end
+
+  assign result_down = 3'(request_popped) + 3'(replay_popped);
+  assign binv_down = 3'(request_popped) + 3'(replay_popped) + 3'(probe_popped) + 3'(eviction_popped);
+
+  always_comb begin
+    result_room = '0;
+    binv_room = '0;
+    for (int d = 0; d <= BANKS; d++) begin
+      if (result_down == 3'(d)) begin
+        result_room = result_held >> d;
+      end
+      if (binv_down == 3'(d)) begin
+        binv_room = binv_held >> d;
+      end
+    end
+  end
+
+  always_comb begin
+    result_up = '0;
+    binv_up = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      result_up = result_up + 3'(result_release[b]);
+      binv_up = binv_up + 3'(binv_release[b]);
+    end
+  end
+
+  // The departures follow the ready pins, so they take the last step.
+  logic [RSP_QUEUE_DEPTH:1] result_released;
+  logic [BINV_QUEUE_DEPTH:1] binv_released;
+
+  always_comb begin
+    result_released = '0;
+    binv_released = '0;
+    for (int u = 0; u <= BANKS; u++) begin
+      if (result_up == 3'(u)) begin
+        result_released = (result_room << u) | RSP_QUEUE_DEPTH'((1 << u) - 1);
+      end
+      if (binv_up == 3'(u)) begin
+        binv_released = (binv_room << u) | BINV_QUEUE_DEPTH'((1 << u) - 1);
+      end
+    end
+  end
+
+  assign result_held_next = result_pop ? {result_released[RSP_QUEUE_DEPTH-1:1], 1'b1} : result_released;
+  assign binv_held_next = binv_pop ? {binv_released[BINV_QUEUE_DEPTH-1:1], 1'b1} : binv_released;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_held <= '1;
+      binv_held <= '1;
+    end else begin
+      result_held <= result_held_next;
+      binv_held <= binv_held_next;
     end
   end
 

@@ -33,7 +33,7 @@ package resolver_pkg;
   localparam int CLASS_CREDITS = 8;
   localparam int RSP_QUEUE_DEPTH = 8;
   localparam int BINV_QUEUE_DEPTH = 8;
-  localparam int WRITE_QUEUE_DEPTH = 4;
+  localparam int WRITE_QUEUE_DEPTH = 6;
   localparam int SWEEP_WORDS = 256;
 
   // tracker entry numbers travel in the 6-bit way and state fields
@@ -79,7 +79,7 @@ package resolver_pkg;
   localparam logic [11:0] REG_BIST_FAIL = 12'h024;
   localparam logic [11:0] REG_BIST_CYCLES = 12'h028;
   localparam logic [31:0] ID_VALUE = 32'h5352_0100;
-  localparam logic [31:0] CONFIG_DEFAULT = 32'h0001_0103;
+  localparam logic [31:0] CONFIG_DEFAULT = 32'h0001_0105;
 
   // kinds of transfer on the register crossing
   localparam logic [1:0] ACCESS_READ = 2'd0;

@@ -26,17 +26,17 @@ module result_queue #(
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0][WIDTH-1:0] slots;
   logic [DEPTH-1:0][COUNT_BITS-1:0] ahead;
-  logic [COUNT_BITS-1:0] next_free;
-  logic [PORTS-1:0][COUNT_BITS-1:0] position;
+  logic [PORTS-1:0][DEPTH-1:0] position;
   logic [DEPTH-1:0][PORTS-1:0] select;
   logic [DEPTH:0] held_valid;
   logic [DEPTH:0][WIDTH-1:0] held;
   logic [DEPTH:0][COUNT_BITS-1:0] held_ahead;
   logic presented;
 
+  // the ready pin is left out of the enable
   clock_gate u_gate (
     .clk(clk),
-    .enable((|push) | pop | binv_sent),
+    .enable((|push) | presented | binv_sent),
     .reset(rst),
     .test_enable(scan_enable),
     .gated_clk(gated_clk)
@@ -46,21 +46,17 @@ module result_queue #(
   assign out_valid = presented;
   assign out_data = slots[0];
 
-  // slot of each push, in port order after the entries held
-  always_comb begin
-    next_free = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      next_free = next_free + COUNT_BITS'(valid[i]);
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      position[p] = next_free;
-      next_free = next_free + COUNT_BITS'(push[p]);
-    end
+  // Slot of each push, in port order after the entries held. The slots are one-hot, so each push
+  // only moves the later ports' slots on by one.
+  assign position[0] = ~valid & {valid[DEPTH-2:0], 1'b1};
+
+  for (genvar p = 1; p < PORTS; p++) begin : g_position
+    assign position[p] = push[p-1] ? (position[p-1] << 1) : position[p-1];
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_select
     for (genvar i = 0; i < DEPTH; i++) begin : g_slot
-      assign select[i][p] = push[p] & (position[p] == COUNT_BITS'(i));
+      assign select[i][p] = push[p] & position[p][i];
     end
   end
 

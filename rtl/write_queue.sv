@@ -43,7 +43,7 @@ module write_queue
   localparam int SLOTS = WRITE_QUEUE_DEPTH;
 
   logic gated_clk;
-  logic [1:0] head;
+  logic [2:0] head;
   logic [SLOTS-1:0][7:0] set;
   logic [SLOTS-1:0][3:0] written;
   logic [SLOTS-1:0][3:0] pending;
@@ -52,11 +52,13 @@ module write_queue
   logic [SLOTS-1:0] last_slot;
   logic last_valid;
   logic [2:0] retire;
-  logic [1:0] tail;
+  logic [2:0] tail;
 
+  // A word that may drain opens the gate, which keeps the grant out of the enable. Without the
+  // drain the flops simply hold.
   clock_gate u_gate (
     .clk(clk),
-    .enable(push | (|drained) | (retire != 3'd0)),
+    .enable(push | (|drain_valid) | (retire != 3'd0)),
     .reset(rst),
     .test_enable(scan_enable),
     .gated_clk(gated_clk)
@@ -212,19 +214,34 @@ module write_queue
     end
   end
 
+  // slot of each age, counted from the head modulo the depth
+  logic [SLOTS-1:0][2:0] age_slot;
+  logic [3:0] tail_sum;
+  logic [3:0] head_sum;
+  logic [2:0] head_next;
+
+  for (genvar a = 0; a < SLOTS; a++) begin : g_age_slot
+    logic [3:0] sum;
+    assign sum = 4'(head) + 4'(a);
+    assign age_slot[a] = (sum >= 4'(SLOTS)) ? 3'(sum - 4'(SLOTS)) : sum[2:0];
+  end
+
   always_comb begin
     logic blocked;
-    logic [1:0] slot;
     retire = '0;
     blocked = 1'b0;
     for (int age = 0; age < SLOTS; age++) begin
-      slot = head + 2'(age);
-      blocked = blocked | (pending[slot] != '0) | (3'(age) >= count);
-      retire = retire + 3'(~blocked);
+      blocked = blocked | (pending[age_slot[age]] != '0) | (3'(age) >= count);
+      if (!blocked) begin
+        retire = retire + 3'd1;
+      end
     end
   end
 
-  assign tail = head + count[1:0];
+  assign tail_sum = 4'(head) + 4'(count);
+  assign tail = (tail_sum >= 4'(SLOTS)) ? 3'(tail_sum - 4'(SLOTS)) : tail_sum[2:0];
+  assign head_sum = 4'(head) + 4'(retire);
+  assign head_next = (head_sum >= 4'(SLOTS)) ? 3'(head_sum - 4'(SLOTS)) : head_sum[2:0];
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -232,10 +249,10 @@ module write_queue
       count <= '0;
       pending <= '0;
     end else begin
-      head <= head + retire[1:0];
+      head <= head_next;
       count <= count - retire + 3'(push);
       for (int i = 0; i < SLOTS; i++) begin
-        if (push && tail == 2'(i)) begin
+        if (push && tail == 3'(i)) begin
           pending[i] <= push_mask;
         end else begin
           pending[i] <= pending_left[i];
@@ -250,7 +267,7 @@ module write_queue
 
     clock_gate u_slot_gate (
       .clk(clk),
-      .enable(push & (tail == 2'(i))),
+      .enable(push & (tail == 3'(i))),
       .reset(rst),
       .test_enable(scan_enable),
       .gated_clk(slot_clk)
