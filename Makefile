@@ -48,7 +48,17 @@ $(eval $(call key_rule,scan,flow/common.tcl flow/scan_swap.tcl,$(STAGE_SETTINGS)
 $(eval $(call key_rule,global_place,flow/common.tcl flow/global_place.tcl $(SDC_FILES),$(STAGE_SETTINGS)))
 $(eval $(call key_rule,detail_place,flow/common.tcl flow/detail_place.tcl $(SDC_FILES),$(STAGE_SETTINGS)))
 
+# Clock tree and routing stages run on their own thread count, so that it stays out of the
+# keys of the stages before them.
+ROUTE_CORES ?= 8
+ROUTE_SETTINGS = $(ROUTE_CORES) $(FLOW_HOME)
+ROUTE_SCRIPTS = flow/common.tcl flow/corners.tcl
+$(eval $(call key_rule,cts,$(ROUTE_SCRIPTS) flow/cts.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
+$(eval $(call key_rule,global_route,$(ROUTE_SCRIPTS) flow/global_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
+$(eval $(call key_rule,detail_route,$(ROUTE_SCRIPTS) flow/detail_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
+
 STAGE_RUN = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
+ROUTE_RUN = FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads $(ROUTE_CORES) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
 
 # Synthesis by ORFS
 $(BUILD)/1_synth.v: $(BUILD)/synth.key
@@ -87,6 +97,20 @@ scan: $(BUILD)/scan.odb
 global_place: $(BUILD)/global_place.odb
 detail_place: $(BUILD)/detail_place.odb
 
+# Clock tree and routing, each from the one before
+# With SKIP_CHAIN=1 the clock tree starts from the placed database as it is.
+$(BUILD)/cts.odb: $(if $(SKIP_CHAIN),,$(BUILD)/detail_place.odb) $(BUILD)/cts.key
+	$(call ROUTE_RUN,cts)
+$(BUILD)/global_route.odb: $(BUILD)/cts.odb $(BUILD)/global_route.key
+	$(call ROUTE_RUN,global_route)
+$(BUILD)/detail_route.odb: $(BUILD)/global_route.odb $(BUILD)/detail_route.key
+	$(call ROUTE_RUN,detail_route)
+
+.PHONY: cts global_route detail_route
+cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
+detail_route: $(BUILD)/detail_route.odb
+
 # Timing of each mode at the slow corner
 # A mode fails on an unconstrained endpoint or on a constraint that names nothing.
 MODES := func mbist shift
@@ -121,6 +145,13 @@ image: $(PLACED_ODB)
 	STAGE=$(PLACED) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/export_def.tcl > $(BUILD)/logs/image.log 2>&1
 	FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=$(BUILD)/$(PLACED).def -rd png_file=runs/placement.png -rd width=800 -r flow/image.py >> $(BUILD)/logs/image.log 2>&1
 
+# The routed block, or with ROUTED=global_route the block before detailed routing
+ROUTED ?= detail_route
+.PHONY: route_image
+route_image: $(if $(SKIP_CHAIN),,$(BUILD)/$(ROUTED).odb)
+	STAGE=$(ROUTED) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/export_def.tcl > $(BUILD)/logs/route_image.log 2>&1
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=$(BUILD)/$(ROUTED).def -rd png_file=runs/route.png -rd width=800 -r flow/image.py >> $(BUILD)/logs/route_image.log 2>&1
+
 # CI: synthesis through placement, then the checks; the three modes run side by side on two threads each
 ci-flow:
 	$(MAKE) --no-print-directory $(BUILD)/$(PLACED).odb
@@ -133,3 +164,8 @@ ci-flow:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Protocol models in Murphi (Debian package rumur), run outside CI
+.PHONY: model
+model:
+	bash model/run.sh

@@ -7,7 +7,10 @@ faults found then. Rows IR-1 to IR-5 come from a second review of the changes
 that the interface specification made to the architecture. A serious fault
 needed a change to the architecture or to a port, and a minor one was fixed
 locally in one unit, figure or floorplan rule. A row stays open until the test
-or run that covers it passes.
+or run that covers it passes. The status column is from commit ``242d150``:
+all ten bench runs passed on it, and both models passed with ``make model``.
+Placement figures are from the placed database of the runs table, with ideal
+clocks; nothing is routed yet.
 
 Bench runs are named by their plusargs. ``make model`` runs the message model
 and the bank pipeline model.
@@ -31,7 +34,7 @@ and the bank pipeline model.
        drain threshold skips a grant so the oldest write drains. The
        single-bank first-touch rate is stated as one lookup every two cycles.
      - ``+test=requests``, ``+test=ordering``, bank pipeline model
-     - open
+     - passes
    * - DR-2
      - A read from L1-D and a fetch from L1-I of one absent line in
        successive cycles both allocate a tracker entry, and a fetch one cycle
@@ -40,7 +43,7 @@ and the bank pipeline model.
      - A head waits while a lookup or fill of the same line is in RD or DC
        of its bank.
      - ``+test=ordering``, bank pipeline model
-     - open
+     - passes
    * - DR-3
      - A probe-invalidate wins its bank while the fill of its line waits
        behind an eviction, completes as a miss, and L1-D keeps a stale copy.
@@ -48,7 +51,7 @@ and the bank pipeline model.
      - The probe head is compared with arrived, uninstalled fills before the
        grant and waits.
      - ``+test=ordering``, bank pipeline model
-     - open
+     - passes
    * - DR-4
      - A second miss of L1-D under another synonym is merged and L1-D ends
        with two copies, and a read for ownership from L1-D with a merged
@@ -58,14 +61,14 @@ and the bank pipeline model.
        read is merged. Any other match parks in the replay slot and replays
        after the fill.
      - ``+test=requests``, message model
-     - open
+     - passes
    * - DR-5
      - The mesh stop holds ``ms_rsp_ready`` low while its home node waits for
        a probe, probes need result queue room, and no probe credit returns.
      - serious
      - Admission by class, with result queue room needed by requests only.
      - ``+test=backpressure``
-     - open
+     - passes
    * - DR-6
      - A core reset in mid-traffic lets a probe in during reset, returns a
        full credit count on top of the mesh stop's remaining credits, and an
@@ -76,7 +79,7 @@ and the bank pipeline model.
        and ready follow the 256-cycle sweep, and a fill to a free entry is
        dropped and counted.
      - ``+test=core_reset``, ``+test=requests`` (fill to a free entry)
-     - open
+     - passes
    * - DR-7
      - A BIST start under traffic writes March data over live tags, and a
        reset in mid-run leaves March patterns in the arrays.
@@ -85,14 +88,14 @@ and the bank pipeline model.
        write queues and tracker to drain. Status stays in the core domain,
        and the all-zero word is the invalid encoding.
      - ``+test=mbist``
-     - open
+     - passes
    * - DR-8
      - A read for ownership that misses gives the same result as a read, so
        the mesh stop cannot fetch with ownership.
      - serious
      - The result carries an ownership flag and a 2-bit outcome.
      - ``+test=latency``, ``+test=random +seed=1``, ``+test=random +seed=2``
-     - open
+     - passes
    * - DR-9
      - Fills and evictions share the east input with probes, so with a
        quarter of requests missing onto valid victims, requests and probes
@@ -101,7 +104,7 @@ and the bank pipeline model.
      - The bound P ≤ 1 − R·m·(1+v) is stated, and the mixed run is defined
        over a preloaded working set with stated m, v and fill latency.
      - ``+test=workload``
-     - open
+     - passes
    * - DR-10
      - The cell table counted repair buffers that do not exist at synthesis,
        which would push the tracker to 48 entries and the routed block over
@@ -111,28 +114,28 @@ and the bank pipeline model.
        aside. The collar estimate is raised to 5,800 cells, and the planned
        size is corrected if 48 entries fall short.
      - first synthesis in the runs table
-     - open
+     - done, size over plan
    * - DR-11
      - Tracker and queue flops behind clock gates never see their synchronous
        reset, because the gate is closed during reset.
      - minor
      - The clock gate wrapper ORs the synchronized reset into its enable.
      - four-state reset simulation, ``+test=core_reset``
-     - open
+     - bench passes; four-state simulation not written
    * - DR-12
      - A probe-invalidate that finds copies in both L1s queues two
        back-invalidates, and the second reaches the pins at t+5.
      - minor
      - One back-invalidate names both L1s.
      - ``+test=latency``
-     - open
+     - passes
    * - DR-13
      - With the kit's 2 um row halo, a 5 um channel leaves 1 um of rows
        against the 2.6 um that a tag collar needs.
      - minor
      - 7 um channels with a 1 um halo inside each bank group.
      - floorplan check in CI, first placement
-     - open
+     - passes
    * - DR-14
      - The wires from the west edge to the far back-pointer macro of bank 1,
        and from bank 0 to the east edge, are about 230 um, longer than first
@@ -141,14 +144,14 @@ and the bank pipeline model.
      - Lengths and wire budgets corrected. Both stages still close at about
        550 to 600 ps.
      - placed timing of the AR and DC paths
-     - open
+     - passes at placement
    * - DR-15
      - The macro's 218 ps clock-to-output was given as the derated figure,
        though it is the typical one.
      - minor
      - Wording corrected to 218 ps typical and 240 ps with the 10% derate.
      - placed timing, with the macro derate in each mode's constraints
-     - open
+     - done
    * - IR-1
      - A probe that hits a modified line returns only a credit, so the mesh
        stop learns neither hit, way nor state and cannot supply the data.
@@ -156,7 +159,7 @@ and the bank pipeline model.
      - ``ms_snp_status`` gives hit, way and the state before the probe with
        each probe credit.
      - ``+test=latency``, ``+test=random +seed=1``, ``+test=random +seed=2``
-     - open
+     - passes
    * - IR-2
      - Two lookups to different lines of one set in successive cycles, and
        the second one's read-modify-write drops the first one's back-pointer
@@ -165,7 +168,7 @@ and the bank pipeline model.
      - The newest word of the set is forwarded, captured in RD and applied in
        DC.
      - ``+test=requests``, bank pipeline model
-     - open
+     - passes
    * - IR-3
      - A back-invalidate reaches the L1 before the data it must cancel, and
        the L1 installs stale data.
@@ -174,14 +177,14 @@ and the bank pipeline model.
        the back-invalidate, discards the arriving data and requests again
        (*Synonym resolver integration notes*, section L1 caches).
      - message model
-     - open
+     - passes (model)
    * - IR-4
      - A read for ownership that hits a shared line cannot gain ownership.
      - serious
      - It is taken as a miss, with the way invalidated, the L1 copies
        back-invalidated and a tracker entry allocated.
      - ``+test=latency``, ``+test=requests``, message model
-     - open
+     - passes
    * - IR-5
      - A BIST start with a miss outstanding hangs, because the hold also stops
        the fill and the replay that would empty the tracker.
@@ -189,4 +192,4 @@ and the bank pipeline model.
      - The hold stops only new requests and probes, and evictions, fills and
        replays stay admitted.
      - ``+test=mbist``
-     - open
+     - passes

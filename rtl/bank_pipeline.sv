@@ -466,7 +466,11 @@ module bank_pipeline
 
   always_comb begin
     tag_word = base_tag[way_index[2]];
-    tag_word[TAG_WAY_BITS*way_index[1:0] +: TAG_WAY_BITS] = way_new;
+    for (int w = 0; w < 4; w++) begin
+      if (way_index[1:0] == 2'(w)) begin
+        tag_word[TAG_WAY_BITS*w +: TAG_WAY_BITS] = way_new;
+      end
+    end
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_bp_word
@@ -474,7 +478,11 @@ module bank_pipeline
 
     always_comb begin
       word = base_bp[k];
-      word[BP_WAY_BITS*way_index +: BP_WAY_BITS] = pointer_new[k];
+      for (int w = 0; w < WAYS; w++) begin
+        if (way_index == 3'(w)) begin
+          word[BP_WAY_BITS*w +: BP_WAY_BITS] = pointer_new[k];
+        end
+      end
     end
 
     assign bp_word[k] = word;

@@ -7,7 +7,7 @@
 module resolver_core
   import resolver_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 32
+  parameter int TRACKER_ENTRIES = 16
 ) (
   input  logic clk,
   input  logic rst,

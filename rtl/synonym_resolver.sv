@@ -1,6 +1,6 @@
 // Synonym resolver top: core pipeline, 16 SRAM arrays with collars, BIST controller, AHB-Lite slave
 module synonym_resolver #(
-  parameter int TRACKER_ENTRIES = 32
+  parameter int TRACKER_ENTRIES = 16
 ) (
   // clocks and resets
   input  logic core_clk,
