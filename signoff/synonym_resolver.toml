@@ -41,8 +41,3 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# The clock gate wrapper holds the kit's ICG cell. Read by Yosys, every bench run failed with
-# no mutant on (lookups lost the words they had written), so the wrapper is simulated as written.
-[[mutants.keep]]
-module = "clock_gate"
-reason = "kit ICG cell behind the wrapper: read by Yosys, the bench failed with no mutant on, lookups losing their stored words"
