@@ -7,8 +7,9 @@ faults found then. Rows IR-1 to IR-5 come from a second review of the changes
 that the interface specification made to the architecture. A serious fault
 needed a change to the architecture or to a port, and a minor one was fixed
 locally in one unit, figure or floorplan rule. A row stays open until the test
-or run that covers it passes. The status column is from commit ``242d150``:
-all ten bench runs passed on it, and both models passed with ``make model``.
+or run that covers it passes. The status column is from commit ``07e8d8c``:
+all ten bench runs passed on it in the sign-off bench check, and both models
+passed with ``make model``.
 Placement figures are from the placed database of the runs table, with ideal
 clocks; nothing is routed yet.
 

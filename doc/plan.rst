@@ -438,6 +438,16 @@ size is corrected to the measured count. Nothing is padded and no function is
 cut. ``TRACKER_ENTRIES`` is set at the first synthesis and recorded, with the
 measured cell count, in the runs table.
 
+The estimate was low. The first synthesis counted 69,827 logic cells at 32
+entries and 65,700 at 16, about 258 cells an entry, so the rule sets
+``TRACKER_ENTRIES`` to 16, its lower end, and the block stays above 48,000
+(run record *Synthesis size and TRACKER_ENTRIES*). The bank pipelines carry
+most of the excess: each holds the RD and DC copies of two tag words and two
+back-pointer words, and a six-entry write queue of whole words with its
+forwarding. At commit ``f308618`` the count is 60,959 logic cells at 16
+entries (``make ci-flow``), 27% over the planned 48,000 and well within the
+ceiling of 96,000 in the specification's limits.
+
 Timing budgets
 ^^^^^^^^^^^^^^
 

@@ -81,9 +81,32 @@ utilization of the core.
      - 23,602 um2, 55%
      - `placement.rst`_
 
+   * - CI flow, commit 242d150
+     - 61,689 logic cells
+     - detailed placement, early sign-off
+     - -0.6 / -0.6 / +7235
+     - -1.0
+     -
+     -
+     -
+     - 25,049 um2, 56%
+     - `bench_first_pass.rst`_ (its netlist drops back-pointer writes)
+   * - landing check, commit f308618
+     - 60,959 logic cells
+     - detailed placement, early sign-off
+     - -1.2 / -1.2 / +7237
+     - -1.3
+     -
+     -
+     -
+     - 24,991 um2, 56%
+     - `placement_release.rst`_
+
 .. _synth_tracker_entries.rst: synth_tracker_entries.rst
 .. _select_buffer.rst: select_buffer.rst
 .. _constraints_bringup.rst: constraints_bringup.rst
 .. _check_floorplan.rst: check_floorplan.rst
 .. _placement.rst: placement.rst
 .. _select_fanout.rst: select_fanout.rst
+.. _bench_first_pass.rst: bench_first_pass.rst
+.. _placement_release.rst: placement_release.rst
