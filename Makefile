@@ -169,3 +169,8 @@ ci:
 .PHONY: model
 model:
 	bash model/run.sh
+
+# Four-state reset check of the top in Icarus
+.PHONY: xcheck
+xcheck:
+	bash scripts/reset_xcheck.sh

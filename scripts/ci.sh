@@ -25,7 +25,10 @@ step() {
 # Sign-off of the sources: lock, design.json, bench and mutants
 step signoff-function signoff run signoff/synonym_resolver.toml --only lock,design,bench,mutants -j 8 --out build/signoff_function
 
-# Flow through global placement with its checks, and the early sign-off of the placed database
+# Four-state reset check: no control output unknown after either reset
+step reset-xcheck make --no-print-directory xcheck
+
+# Flow through detailed placement with its checks, and the early sign-off of the placed database
 step flow make ci-flow
 
 if [ $failed -gt 0 ]; then
