@@ -122,7 +122,7 @@ and the bank pipeline model.
      - minor
      - The clock gate wrapper ORs the synchronized reset into its enable.
      - four-state reset simulation, ``+test=core_reset``
-     - bench passes; four-state simulation not written
+     - passes
    * - DR-12
      - A probe-invalidate that finds copies in both L1s queues two
        back-invalidates, and the second reaches the pins at t+5.

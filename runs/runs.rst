@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow on the full RTL, newest last. WNS and TNS are
-setup at SS with placement parasitics and ideal clocks, in ps. Hold, DRC and
-routed overflow wait for the clock tree and the router, so their columns stay
-empty until then. Area is the placed cell area with taps and buffers, and its
-utilization of the core.
+setup at SS in ps, with ideal clocks and placement parasitics up to detailed
+placement. From the clock tree on, clocks are propagated and the parasitics
+are those of the stage (placement, global routes, extraction), and hold is
+given at SS and FF. Area is the placed cell area with taps and buffers, and
+its utilization of the core.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +102,26 @@ utilization of the core.
      -
      - 24,991 um2, 56%
      - `placement_release.rst`_
+   * - first clock tree, commit 242d150
+     - 61,689 logic cells
+     - clock tree
+     - -20.8 / not run / not run
+     - -37.5
+     - +25.9 SS, +9.2 FF
+     -
+     -
+     - 26,111 um2, 58%
+     - `clock_tree.rst`_
+   * - first global route, commit 242d150
+     - 61,689 logic cells
+     - global route
+     - -1.2 / not run / not run
+     - -1.5
+     - +34.0 SS, +11.7 FF
+     - 0
+     -
+     - 26,147 um2, 58%
+     - `route.rst`_
 
 .. _synth_tracker_entries.rst: synth_tracker_entries.rst
 .. _select_buffer.rst: select_buffer.rst
@@ -110,3 +131,5 @@ utilization of the core.
 .. _select_fanout.rst: select_fanout.rst
 .. _bench_first_pass.rst: bench_first_pass.rst
 .. _placement_release.rst: placement_release.rst
+.. _clock_tree.rst: clock_tree.rst
+.. _route.rst: route.rst

@@ -21,8 +21,13 @@ the lookup logic in the middle band and centre columns.
 
 The block is **not signed off**. The RTL is complete at full size and passes
 its testbench. The flow reaches detailed placement with setup timing met at
-the slow corner with ideal clocks. Clock trees, routing, GDS and the full
-`signoff run` are the next work.
+the slow corner with ideal clocks. A first clock tree and global route were
+run on the placed netlist of commit `242d150`, which still dropped
+back-pointer writes: no overflow, setup -1.2 ps at SS, hold +34.0 ps at SS and
++11.7 ps at FF after repair (run records *First clock tree* and *First
+routing*). Its detailed route had 4,051 markers left after the second pass
+and was not finished. The routed stages, GDS and the full `signoff run` are
+the next work, on the current netlist.
 
 Bench figures are from `signoff run signoff/synonym_resolver.toml --only
 lock,design,bench,mutants` at commit `07e8d8c`, and placement figures from
@@ -37,14 +42,14 @@ lock,design,bench,mutants` at commit `07e8d8c`, and placement figures from
 | March C- on 16 macros through AHB-Lite | at most 6,000 cycles | 2,591 | bench `test=mbist` |
 | core clock 850 MHz, setup at SS, 5% OCV | WNS at least 0 | func -1.2 ps, mbist -1.2 ps (TNS -1.3 ps) at detailed placement, ideal clocks | `make ci-flow` |
 | scan shift 100 MHz | WNS at least 0 | +7,237 ps at detailed placement | `make ci-flow` |
-| hold at SS and FF | WNS at least 0 | not run (no clock tree yet) | open |
+| hold at SS and FF | WNS at least 0 | +34.0 ps SS, +11.7 ps FF at global route, netlist of `242d150` | run record *First routing* |
 | starting utilization | 53% | 53.0% | floorplan check |
 | outline height over width | 1.5 | 1.4998 | floorplan check |
 | pin edges: L1 west, mesh stop east, AHB-Lite, clocks, test north | as stated | met | floorplan check |
 | SLVT share | at most 25% of cells | 0% at placement (SLVT barred so far) | `flow/count_cells.tcl` |
 | size | about 48,000 cells | 60,959 logic cells at 16 tracker entries | runs table, first synthesis record |
 | static IR drop per rail | at most 3% | not run | open |
-| signal layers | M1 to M7 | set to M2 to M7 in the flow; not routed | open |
+| signal layers | M1 to M7 | M2 to M7; global route without overflow, detailed route not finished | run record *First routing* |
 | full scan, eight chains within 10% | as stated | flops swapped to scan flops, not stitched | open |
 | clock gating on the tracker and queues | present | 83 clock gates in the netlist | `flow/count_cells.tcl` |
 
@@ -70,7 +75,6 @@ simulators (run record *Bench bring-up on the full RTL*).
   controller's element and idle logic, the register crossing's quiet
   constant, and the collar bypass clock gate's enable (twice). The bench never
   runs `test_mode` and cannot plant a parity or memory fault.
-- The four-state reset simulation is not written.
 - The specification's planned size of 48,000 cells is exceeded (see above).
 
 ## Layout
@@ -90,10 +94,12 @@ simulators (run record *Bench bring-up on the full RTL*).
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs `signoff run signoff/synonym_resolver.toml --only
-lock,design,bench,mutants`, then `make ci-flow`: synthesis and the flow through
+lock,design,bench,mutants`, then `make xcheck` (a four-state simulation of the
+top in Icarus that fails if a control output is unknown after either reset),
+then `make ci-flow`: synthesis and the flow through
 detailed placement, the timing check of each mode (it fails on an
 unconstrained endpoint or a constraint that matches nothing), the floorplan
-check, and `signoff run --early` on the placed database. It took 29
+check, and `signoff run --early` on the placed database. It took 30
 minutes on this machine.
 
 Other targets: `make synth`, `make floorplan` and the later stages each save a
