@@ -79,15 +79,37 @@ Detailed route
 --------------
 
 The detailed router runs on 8 threads from the global routes, with signals on
-M2 to M7. Its first passes are slow at this size: 18 minutes for the first
-and 27 for the second, at a resident size of about 30 GB.
+M2 to M7. Its first passes are slow at this size: 18 minutes for the first,
+27 for the second, 15 for the third and 7 for the fourth, at a resident size
+of about 30 GB.
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 25858.
    [INFO DRT-0199]   Number of violations = 4051.
    [INFO DRT-0267] cpu time = 03:25:52, elapsed time = 00:26:57, memory = 28895.03 (MB), peak = 31784.74 (MB)
+   [INFO DRT-0199]   Number of violations = 3232.
+   [INFO DRT-0267] cpu time = 01:51:37, elapsed time = 00:14:43, memory = 28032.41 (MB), peak = 31784.74 (MB)
+   [INFO DRT-0199]   Number of violations = 93.
+   [INFO DRT-0267] cpu time = 00:53:47, elapsed time = 00:07:12, memory = 27391.27 (MB), peak = 31784.74 (MB)
 
-After the second pass, most markers are end-of-line keep-outs on M2 (1,437)
-and metal spacing on M3 (616). M1 keeps 262 spacing markers, although M1
-carries no signal wires, so they lie at cell pins.
+After the second pass, most markers were end-of-line keep-outs on M2 (1,437)
+and metal spacing on M3 (616), with 262 spacing markers on M1 at cell pins.
+The fourth pass left 93, all on M2 to M4 (39 end-of-line keep-outs on M2, 18
+spacing markers on M3, 11 shorts). From the sixth pass on, 4 spacing markers
+on M4 remained through the router's passes on stubborn tiles, which take
+seconds each. Where they lie was not looked at.
+
+The router had not finished when this record was written, so the final DRC
+count, the extracted timing at SS and FF and the picture of the routed block
+are still open. The stage
+writes them to its log and to ``build/flow/detail_route.odb`` and
+``detail_route.spef`` when it ends.
+
+Not checked
+-----------
+
+The mbist and shift modes were not timed after the tree. Port-register skew,
+clock-pin slew and the sign-off run on the routed block wait for the routed
+database. All figures rest on the SRAMs' typical-only view and are estimates
+on any path through a macro.

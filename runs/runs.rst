@@ -122,6 +122,16 @@ its utilization of the core.
      -
      - 26,147 um2, 58%
      - `route.rst`_
+   * - first detailed route, commit 242d150
+     - 61,689 logic cells
+     - detailed route, 22nd pass running
+     -
+     -
+     -
+     -
+     - 4 (M4 spacing) since the sixth pass
+     - 26,147 um2, 58%
+     - `route.rst`_
 
 .. _synth_tracker_entries.rst: synth_tracker_entries.rst
 .. _select_buffer.rst: select_buffer.rst
