@@ -25,8 +25,9 @@ the slow corner with ideal clocks. A first clock tree and global route were
 run on the placed netlist of commit `242d150`, which still dropped
 back-pointer writes: no overflow, setup -1.2 ps at SS, hold +34.0 ps at SS and
 +11.7 ps at FF after repair (run records *First clock tree* and *First
-routing*). Its detailed route had 4,051 markers left after the second pass
-and was not finished. The routed stages, GDS and the full `signoff run` are
+routing*). Its detailed route came down from 25,858 markers to 4 spacing
+markers on M4, which stayed through the later passes, and it had not finished
+when this was written. The routed stages, GDS and the full `signoff run` are
 the next work, on the current netlist.
 
 Bench figures are from `signoff run signoff/synonym_resolver.toml --only
