@@ -46,6 +46,7 @@ $(eval $(call key_rule,pdn,flow/common.tcl flow/pdn.tcl,$(STAGE_SETTINGS)))
 $(eval $(call key_rule,taps,flow/common.tcl flow/taps.tcl,$(STAGE_SETTINGS)))
 $(eval $(call key_rule,scan,flow/common.tcl flow/scan_swap.tcl,$(STAGE_SETTINGS)))
 $(eval $(call key_rule,global_place,flow/common.tcl flow/global_place.tcl $(SDC_FILES),$(STAGE_SETTINGS)))
+$(eval $(call key_rule,scan_stitch,flow/common.tcl flow/scan_stitch.tcl $(SDC_FILES),$(STAGE_SETTINGS)))
 $(eval $(call key_rule,detail_place,flow/common.tcl flow/detail_place.tcl $(SDC_FILES),$(STAGE_SETTINGS)))
 
 # Clock tree and routing stages run on their own thread count, so that it stays out of the
@@ -53,9 +54,10 @@ $(eval $(call key_rule,detail_place,flow/common.tcl flow/detail_place.tcl $(SDC_
 ROUTE_CORES ?= 8
 ROUTE_SETTINGS = $(ROUTE_CORES) $(FLOW_HOME)
 ROUTE_SCRIPTS = flow/common.tcl flow/corners.tcl
-$(eval $(call key_rule,cts,$(ROUTE_SCRIPTS) flow/cts.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
+$(eval $(call key_rule,cts,$(ROUTE_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
 $(eval $(call key_rule,global_route,$(ROUTE_SCRIPTS) flow/global_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
 $(eval $(call key_rule,detail_route,$(ROUTE_SCRIPTS) flow/detail_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
+$(eval $(call key_rule,final,flow/common.tcl flow/final.tcl flow/stream.sh,$(ROUTE_SETTINGS)))
 
 STAGE_RUN = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
 ROUTE_RUN = FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads $(ROUTE_CORES) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
@@ -83,10 +85,13 @@ $(BUILD)/scan.odb: $(BUILD)/taps.odb $(BUILD)/scan.key
 	$(call STAGE_RUN,scan,scan_swap)
 $(BUILD)/global_place.odb: $(BUILD)/scan.odb $(BUILD)/global_place.key
 	$(call STAGE_RUN,global_place,global_place)
-$(BUILD)/detail_place.odb: $(BUILD)/global_place.odb $(BUILD)/detail_place.key
+$(BUILD)/scan_stitch.odb: $(BUILD)/global_place.odb $(BUILD)/scan_stitch.key
+	@mkdir -p $(BUILD)/reports
+	$(call STAGE_RUN,scan_stitch,scan_stitch)
+$(BUILD)/detail_place.odb: $(BUILD)/scan_stitch.odb $(BUILD)/detail_place.key
 	$(call STAGE_RUN,detail_place,detail_place)
 
-.PHONY: synth floorplan macros pins pdn taps scan global_place detail_place
+.PHONY: synth floorplan macros pins pdn taps scan global_place scan_stitch detail_place
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/floorplan.odb
 macros: $(BUILD)/macros.odb
@@ -95,6 +100,7 @@ pdn: $(BUILD)/pdn.odb
 taps: $(BUILD)/taps.odb
 scan: $(BUILD)/scan.odb
 global_place: $(BUILD)/global_place.odb
+scan_stitch: $(BUILD)/scan_stitch.odb
 detail_place: $(BUILD)/detail_place.odb
 
 # Clock tree and routing, each from the one before
@@ -106,10 +112,16 @@ $(BUILD)/global_route.odb: $(BUILD)/cts.odb $(BUILD)/global_route.key
 $(BUILD)/detail_route.odb: $(BUILD)/global_route.odb $(BUILD)/detail_route.key
 	$(call ROUTE_RUN,detail_route)
 
-.PHONY: cts global_route detail_route
+# Filler, final database, netlist, parasitics and GDS
+$(BUILD)/6_final.odb: $(if $(SKIP_CHAIN),,$(BUILD)/detail_route.odb) $(BUILD)/final.key
+	$(call ROUTE_RUN,final)
+	FLOW_HOME=$(FLOW_HOME) bash flow/stream.sh $(BUILD) > /dev/null || { tail -20 $(BUILD)/logs/stream.log; rm -f $@; exit 1; }
+
+.PHONY: cts global_route detail_route final
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
+final: $(BUILD)/6_final.odb
 
 # Timing of each mode at the slow corner
 # A mode fails on an unconstrained endpoint or on a constraint that names nothing.
@@ -174,3 +186,15 @@ model:
 .PHONY: xcheck
 xcheck:
 	bash scripts/reset_xcheck.sh
+
+# Scan shift of a gate-level netlist through every chain; NETLIST takes a .v or an .odb
+.PHONY: scan-shift scan-shift-bad
+scan-shift:
+	NETLIST=$(NETLIST) CHAINS=$(CHAINS) bash scripts/scan_shift.sh
+scan-shift-bad:
+	NETLIST=$(NETLIST) CHAINS=$(CHAINS) bash tests/cases/scan_shift_broken.sh
+
+# Full sign-off from a clean checkout: the flow to GDS, the signoff command and the own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

@@ -86,6 +86,10 @@ foreach pin $sram_pins {
     [$best getName] $best_registers [ord::dbu_to_microns $best_distance]]
 }
 
+# Scan chains by clock leaf
+source $project/flow/scan_reorder.tcl
+reorder_scan_chains $build/reports/scan_chains_stitched.txt $build/reports/scan_chains.txt
+
 detailed_placement
 check_placement -verbose
 

@@ -1,6 +1,6 @@
 # Legal placement and setup repair at the slow corner
 source [file join [file dirname [info script]] common.tcl]
-load_stage global_place
+load_stage scan_stitch
 read_sdc $project/constraints/func.sdc
 # The flow leaves test_mode and scan_enable free, so that repair buffers their nets, which
 # reach every collar and every scan flop.

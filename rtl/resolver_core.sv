@@ -272,6 +272,12 @@ module resolver_core
   logic [3:0] bank_replacement_done;
   logic [3:0] bank_idle;
 
+  // The banks close one cycle ahead of the BIST controller taking the macros. The idle flag is a
+  // cycle old, so a lookup granted in the cycle that the controller sees it would pass the drain.
+  logic banks_closed;
+
+  assign banks_closed = bist_active | (bist_hold & pipeline_idle);
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     bank_pipeline #(
       .BANK(b)
@@ -279,7 +285,7 @@ module resolver_core
       .clk(clk),
       .rst(rst),
       .scan_enable(scan_enable),
-      .bist_active(bist_active),
+      .bist_active(banks_closed),
       .cfg_wq_threshold(cfg_wq_threshold),
       .cfg_parity_enable(cfg_parity_enable),
       .offer(offer),
