@@ -72,6 +72,7 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=mbist",
+      "+test=scan_test",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

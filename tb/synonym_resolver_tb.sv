@@ -145,6 +145,7 @@ module synonym_resolver_tb;
   logic sweep_over;
   logic ready_seen;
   longint sweep_end_cycle;
+  longint sweep_length;
   logic reset_junk;
 
   // protocol history
@@ -196,7 +197,7 @@ module synonym_resolver_tb;
     data[39:38] = request.synonym;
     data[40] = request.l1;
     data[43:41] = request.opcode;
-    data[55:44] = random_requests ? 12'($urandom) : 12'd0;
+    if (random_requests) data[55:44] = 12'($urandom);
     return data;
   endfunction
 
@@ -295,6 +296,7 @@ module synonym_resolver_tb;
     request_t request;
     line_t line;
     logic found = 0;
+    logic coin;
     for (int attempt = 0; attempt < 8 && !found; attempt++) begin
       if (working_set.size() == 0 || $urandom_range(99, 0) < new_line_percent)
         line = make_line($urandom_range(3, 0), $urandom_range(255, 0), tag_base + 28'($urandom_range(4095, 0)));
@@ -305,7 +307,12 @@ module synonym_resolver_tb;
     if (!found) return;
     request.line = line;
     request.opcode = pick_opcode();
-    request.l1 = (request.opcode == OP_FETCH) ? 1'b1 : (request.opcode == OP_OWN ? 1'b0 : 1'($urandom));
+
+    // Draw the L1 coin for every opcode and never inside a conditional operator. Verilator folds a one-bit
+    // ?: into AND/OR logic and calls $urandom always, but keeps the branches under coverage, so the two
+    // builds would draw different random streams.
+    coin = 1'($urandom);
+    request.l1 = (request.opcode == OP_FETCH) ? 1'b1 : (request.opcode == OP_OWN ? 1'b0 : coin);
     request.synonym = pick_synonym(line, request.l1, request.opcode);
     request.cycle = 0;
     request_queue.push_back(request);
@@ -522,7 +529,8 @@ module synonym_resolver_tb;
       end
     end
     ms_snp_valid = send;
-    ms_snp_data = send ? encode_east(message) : {$urandom, $urandom};
+    if (send) ms_snp_data = encode_east(message);
+    else ms_snp_data = {$urandom, $urandom};
 
     ms_rsp_ready = roll(rsp_ready_percent);
     l1_binv_ready = roll(binv_ready_percent);
@@ -538,7 +546,9 @@ module synonym_resolver_tb;
         core_reset_cycle = edge_index;
       end
       bench_reset();
-      if (edge_index - core_reset_cycle >= 6) check_quiet_outputs("core reset");
+
+      // In scan test the pin resets the block without the synchronizer, so the outputs are quiet after one edge.
+      if (edge_index - core_reset_cycle >= (test_mode ? 1 : 6)) check_quiet_outputs("core reset");
       return;
     end
     if (core_in_reset) begin
@@ -557,6 +567,7 @@ module synonym_resolver_tb;
         sweep_over = 1;
         ready_seen = l1_req_ready;
         sweep_end_cycle = edge_index;
+        sweep_length = edge_index - core_release_cycle;
         if (edge_index - core_release_cycle < SWEEP_WORDS)
           fail($sformatf("the block left the sweep %0d cycles after reset, before the sweep could end",
                          edge_index - core_release_cycle));
@@ -738,8 +749,8 @@ module synonym_resolver_tb;
       plan.entry = entry_of(result);
       plan.opcode = opcode;
       plan.miss_cycle = edge_index;
-      plan.due = edge_index + fill_latency - 1 + (fill_latency_max > fill_latency ?
-                 $urandom_range(fill_latency_max - fill_latency, 0) : 0);
+      plan.due = edge_index + fill_latency - 1;
+      if (fill_latency_max > fill_latency) plan.due += $urandom_range(fill_latency_max - fill_latency, 0);
       fill_plans.push_back(plan);
     end
   endtask
@@ -1405,6 +1416,50 @@ module synonym_resolver_tb;
     wait_quiet("replay slot taken");
     send_probe(line, SNP_PROBE_INV);
     wait_quiet("replay slot probe");
+
+    // every tracker entry in use, then parked requests on entries 1 to 15 that replay after their fills
+    // A request is admitted only while a tracker entry is free, even one that will park, so the line on
+    // entry 0 is filled first. The parked synonyms differ from the first request's in both bits, one way
+    // in the first round and the other way in the second. The third round parks ownership from L1-D on a
+    // fetch from L1-I.
+    auto_fill = 0;
+    for (int round = 0; round < 3; round++) begin
+      line_t tracked [16];
+      int first = -1;
+      for (int k = 0; k < 16; k++) begin
+        tracked[k] = make_line(k % 4, 140 + k, 28'h3F0_0000 + 28'(round));
+        case (round)
+          0: send_request(tracked[k], 0, OP_READ, 2'd0);
+          1: send_request(tracked[k], 0, OP_READ, 2'd3);
+          default: send_request(tracked[k], 1, OP_FETCH, 2'(k));
+        endcase
+      end
+      wait_quiet("tracker full");
+      if (model.entry_line.size() != 16) fail($sformatf("bench: %0d tracker entries in use", model.entry_line.size()));
+      for (int k = 0; k < 16; k++) if (model.lines[tracked[k]].entry == 0) first = k;
+      if (first < 0) begin
+        fail("bench: no line on tracker entry 0");
+        return;
+      end
+      send_fill(tracked[first], ST_EXCLUSIVE);
+      wait_quiet("tracker entry 0 filled");
+      for (int k = 0; k < 16; k++) begin
+        if (k == first) continue;
+        case (round)
+          0: send_request(tracked[k], 0, OP_READ, 2'd3);
+          1: send_request(tracked[k], 0, OP_READ, 2'd0);
+          default: send_request(tracked[k], 0, OP_OWN, ~2'(k));
+        endcase
+      end
+      wait_requests_sent();
+      wait_cycles(30);
+      if (model.pending_requests.size() != 15)
+        fail($sformatf("%0d of 15 parked requests gave a result before their fill", 15 - model.pending_requests.size()));
+      for (int k = 0; k < 16; k++) if (k != first) send_fill(tracked[k], ST_EXCLUSIVE);
+      wait_quiet("parked replays");
+      for (int k = 0; k < 16; k++) send_probe(tracked[k], SNP_PROBE_INV);
+      wait_quiet("parked replays, probes");
+    end
     check_counters("ordering");
   endtask
 
@@ -1651,6 +1706,17 @@ module synonym_resolver_tb;
     ahb_expect(REG_PROBES, before_probes);
     ahb_expect(REG_MISSES, before_misses);
     ahb_expect(REG_BACKINVS, before_backinvs);
+
+    // threshold 7 acts as 6 and reads back as written
+    ahb_write(REG_CONFIG, 32'h0001_0107);
+    ahb_expect(REG_CONFIG, 32'h0001_0107);
+    random_requests = 1;
+    random_probes = 1;
+    wait_cycles(500);
+    random_requests = 0;
+    random_probes = 0;
+    wait_quiet("threshold 7");
+    ahb_expect(REG_CONFIG, 32'h0001_0107);
     ahb_write(REG_CONFIG, 32'h0001_0104);
     ahb_write(REG_ERRORS, 32'h0);
     ahb_expect(REG_ERRORS, 32'h0);
@@ -1810,6 +1876,78 @@ module synonym_resolver_tb;
     check_counters("mbist");
   endtask
 
+  // scan test with both resets straight from their pins and every macro bypassed, then functional mode again
+  task automatic run_scan_test();
+    longint functional_sweep = sweep_length;
+    line_t line = make_line(2, 33, 28'hA10_0001);
+    logic [31:0] value;
+    logic error;
+    int wait_count;
+    longint start;
+
+    // test_mode changes only while both resets are asserted
+    start_core_reset();
+    @(negedge hclk);
+    hresetn = 0;
+    wait_cycles(8);
+    test_mode = 1;
+    wait_cycles(8);
+
+    // the slave takes a transfer whose address phase is in the first cycle after hresetn rises
+    @(posedge hclk);
+    #(0.1);
+    hresetn = 1;
+    ahb_transfer(0, REG_ID, 0, 3'd2, value, error, wait_count);
+    if (error || value != ID_VALUE)
+      fail($sformatf("scan test: AHB read in the first cycle after hresetn gave %h, error %0d, expected the ID", value, error));
+    ahb_expect(REG_CONFIG, CONFIG_DEFAULT);
+
+    // the sweep ends two cycles sooner without the synchronizer
+    end_core_reset();
+    wait_ready("scan test");
+    $display("sweep over %0d cycles after core reset in scan test, %0d in functional mode", sweep_length, functional_sweep);
+    if (sweep_length != functional_sweep - 2)
+      fail($sformatf("scan test: sweep over %0d cycles after core reset, expected %0d", sweep_length, functional_sweep - 2));
+
+    // March C- cannot read back through a bypass, so every macro fails
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    start = cycle;
+    do ahb_read(REG_STATUS, value);
+    while (!value[2] && cycle - start < 8000);
+    if (value[3:0] != 4'b0101) fail($sformatf("scan test: BIST status %h, expected done without pass", value));
+    ahb_expect(REG_BIST_FAIL, 32'h0000_FFFF, 32'h0000_FFFF);
+
+    // back to functional mode; the core reset clears the BIST results
+    start_core_reset();
+    wait_cycles(8);
+    test_mode = 0;
+    wait_cycles(8);
+    end_core_reset();
+    wait_ready("after scan test");
+    if (sweep_length != functional_sweep)
+      fail($sformatf("functional mode: sweep over %0d cycles after core reset, expected %0d", sweep_length, functional_sweep));
+    ahb_expect(REG_STATUS, 32'h0000_0001, 32'h0000_000F);
+    ahb_expect(REG_BIST_FAIL, 32'h0, 32'h0000_FFFF);
+
+    // lookups and BIST work again
+    auto_fill = 0;
+    send_request(line, 0, OP_READ, 2'd1);
+    wait_quiet("miss after scan test");
+    send_fill(line, ST_EXCLUSIVE);
+    wait_quiet("fill after scan test");
+    send_request(line, 1, OP_FETCH, 2'd2);
+    wait_quiet("hit after scan test");
+    send_probe(line, SNP_PROBE_INV);
+    wait_quiet("probe after scan test");
+    check_counters("after scan test");
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    start = cycle;
+    do ahb_read(REG_STATUS, value);
+    while (!value[2] && cycle - start < 8000);
+    if (value[3:0] != 4'b1101) fail($sformatf("BIST after scan test: status %h", value));
+    ahb_expect(REG_BIST_FAIL, 32'h0, 32'h0000_FFFF);
+  endtask
+
   // random traffic with random back-pressure and fill latency
   task automatic run_random();
     int length = 9000;
@@ -1928,6 +2066,7 @@ module synonym_resolver_tb;
     sweep_over = 0;
     ready_seen = 0;
     sweep_end_cycle = 0;
+    sweep_length = 0;
     reset_junk = 0;
     binv_hold = 0;
     binv_first_edge = 0;
@@ -1962,6 +2101,7 @@ module synonym_resolver_tb;
       "ahb_reset": run_ahb_reset();
       "mbist": run_mbist();
       "random": run_random();
+      "scan_test": run_scan_test();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
