@@ -198,3 +198,50 @@ scan-shift-bad:
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
+
+# Own checks of the targets that sign-off does not measure
+# Each reads one database, the final one unless ODB names another; the tree check also reads
+# SPEF at both corners, or estimates parasitics from placement with SPEF left empty.
+ODB ?= $(BUILD)/6_final.odb
+SPEF ?= $(BUILD)/6_final.spef
+CHECK_DIR ?= $(PROJECT)/build/checks
+CHECK_RUN = ODB=$(1) SPEF=$(SPEF) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 2
+
+define own_check
+.PHONY: check-$(1)
+check-$(1):
+	@mkdir -p $(CHECK_DIR)
+	$(call CHECK_RUN,$(ODB)) flow/$(2).tcl > $(CHECK_DIR)/$(2).log 2>&1 || { grep -E "^check|Error" $(CHECK_DIR)/$(2).log; exit 1; }
+	@grep -E "^check" $(CHECK_DIR)/$(2).log
+endef
+$(eval $(call own_check,slvt,check_cells))
+$(eval $(call own_check,gates,check_clock_gates))
+$(eval $(call own_check,tree,check_clock_tree))
+$(eval $(call own_check,scan,check_scan))
+
+.PHONY: own-checks
+own-checks:
+	@status=0; for check in slvt gates tree scan; do $(MAKE) --no-print-directory check-$$check || status=1; done; exit $$status
+
+# Each own check on a copy of the database with a fault planted by tests/cases/bad_*.tcl
+# A case passes only if its check fails, and fails on every line that the case expects.
+define bad_case
+.PHONY: check-$(1)
+check-$(1):
+	@mkdir -p $(CHECK_DIR)
+	ODB=$(ODB) OUT=$(CHECK_DIR)/$(1).odb FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 2 tests/cases/$(1).tcl > $(CHECK_DIR)/$(1)_edit.log 2>&1 || { tail -5 $(CHECK_DIR)/$(1)_edit.log; exit 1; }
+	@if $(call CHECK_RUN,$(CHECK_DIR)/$(1).odb) flow/$(2).tcl > $(CHECK_DIR)/$(1).log 2>&1; then echo "$(1): $(2) passed"; exit 1; fi
+	@rm -f $(CHECK_DIR)/$(1).odb
+	@grep -q "^expect: " $(CHECK_DIR)/$(1)_edit.log || { echo "$(1): the case expects nothing"; exit 1; }
+	@grep "^expect: " $(CHECK_DIR)/$(1)_edit.log | cut -c9- | while read -r text; do \
+	  grep -F "check: FAIL  $$$$text" $(CHECK_DIR)/$(1).log || { echo "$(1): no failure on '$$$$text'"; grep -E "^check|Error" $(CHECK_DIR)/$(1).log; exit 1; }; \
+	done
+endef
+BAD_CASES := bad_slvt_share:check_cells bad_clock_gate:check_clock_gates bad_clock_tree:check_clock_tree \
+	bad_scan_si:check_scan bad_scan_latch:check_scan bad_scan_end:check_scan
+$(foreach case,$(BAD_CASES),$(eval $(call bad_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))))))
+
+.PHONY: check-bad
+check-bad:
+	@status=0; for case in $(foreach case,$(BAD_CASES),$(word 1,$(subst :, ,$(case)))); do \
+	  $(MAKE) --no-print-directory check-$$case || status=1; done; exit $$status

@@ -661,3 +661,10 @@ both clock pins, and the lockup latch covers the step between the trees.
 The port budgets count from the mean clock arrival at the registers, so the
 input and output registers on the three edges are kept near the mean
 insertion delay of their tree.
+
+The tree budget is the same for both clocks at both corners. The skew between
+register clock pins of one tree is at most a tenth of the ``core_clk`` period
+(117.6 ps), and the insertion delay at most half of it (588 ps). The 5% early
+and late derates on the branches of a launch and a capture register that part
+at the root then cost at most 60 ps. The own tree check holds the routed
+block to this budget.
