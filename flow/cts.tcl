@@ -103,7 +103,7 @@ report_corners "cts before repair"
 # The hold margin covers the gap between placement parasitics and extraction, and lets
 # the router move wires without reopening hold.
 repair_timing -setup -repair_tns 20
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 10
 
 detailed_placement
 optimize_mirroring

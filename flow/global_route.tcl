@@ -29,7 +29,7 @@ global_route -end_incremental -congestion_report_file $reports/global_route_cong
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 20
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_timing.rpt

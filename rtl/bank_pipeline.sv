@@ -581,6 +581,7 @@ module bank_pipeline
     .clk(clk),
     .rst(rst),
     .scan_enable(scan_enable),
+    .capture(dc_valid),
     .push(wq_push),
     .push_set(dc_set),
     .push_mask(wq_mask),

@@ -269,10 +269,13 @@ module fill_tracker
 
     assign stage = stage_load & stage_pick[e];
 
+    // The gate opens for any lookup in DC that may act on the entry, ahead of the decision. The
+    // clock gates sit early on the tree, so the decision would reach them too late. The flops
+    // hold when none of the updates below applies.
     clock_gate u_gate (
       .clk(clk),
-      .enable(allocate[e] | merge[e] | park[e] | replay_hold[e] | replay_free[e] | fill_hand_over[e]
-            | fill_free[e] | stage),
+      .enable((request_dc_valid & alloc_onehot[e]) | request_dc_match[e] | replay_dc_onehot[e]
+            | fill_dc_onehot[e] | stage_pick[e]),
       .reset(rst),
       .test_enable(scan_enable),
       .gated_clk(gated_clk)
@@ -307,12 +310,13 @@ module fill_tracker
       end
     end
 
-    // the line is written only at allocation, so it has a gate of its own
+    // The line is written only at allocation, so it has a gate of its own. A free entry may take
+    // the line of a request that allocates nothing, which no match reads while the entry is free.
     logic line_clk;
 
     clock_gate u_line_gate (
       .clk(clk),
-      .enable(allocate[e]),
+      .enable(request_dc_valid & alloc_onehot[e]),
       .reset(rst),
       .test_enable(scan_enable),
       .gated_clk(line_clk)

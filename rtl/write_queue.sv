@@ -12,6 +12,7 @@ module write_queue
   input  logic scan_enable,
 
   // push from DC, mask order tag A, tag B, back-pointer D, back-pointer I
+  input  logic capture,
   input  logic push,
   input  logic [7:0] push_set,
   input  logic [3:0] push_mask,
@@ -54,11 +55,12 @@ module write_queue
   logic [2:0] retire;
   logic [2:0] tail;
 
-  // A word that may drain opens the gate, which keeps the grant out of the enable. Without the
-  // drain the flops simply hold.
+  // A lookup in DC or a word that may drain opens the gate, which keeps the grant and the DC
+  // decision out of the enable. The clock gates sit early on the tree, so a late enable fails
+  // their check. Without a push or a drain the flops simply hold.
   clock_gate u_gate (
     .clk(clk),
-    .enable(push | (|drain_valid) | (retire != 3'd0)),
+    .enable(capture | (|drain_valid) | (retire != 3'd0)),
     .reset(rst),
     .test_enable(scan_enable),
     .gated_clk(gated_clk)
@@ -261,13 +263,19 @@ module write_queue
     end
   end
 
-  // Each slot's words have a gate of their own, so the wide data needs no hold multiplexer.
+  // Each slot's words have a gate of their own, so the wide data needs no hold multiplexer. The
+  // free slot at the tail takes DC's words whenever DC holds a lookup, and they count only once
+  // a push marks them pending. A full queue has no free slot and takes nothing.
+  logic full;
+
+  assign full = count == 3'(SLOTS);
+
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     logic slot_clk;
 
     clock_gate u_slot_gate (
       .clk(clk),
-      .enable(push & (tail == 3'(i))),
+      .enable(capture & ~full & (tail == 3'(i))),
       .reset(rst),
       .test_enable(scan_enable),
       .gated_clk(slot_clk)
