@@ -164,12 +164,14 @@ route_image: $(if $(SKIP_CHAIN),,$(BUILD)/$(ROUTED).odb)
 	STAGE=$(ROUTED) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/export_def.tcl > $(BUILD)/logs/route_image.log 2>&1
 	FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=$(BUILD)/$(ROUTED).def -rd png_file=runs/route.png -rd width=800 -r flow/image.py >> $(BUILD)/logs/route_image.log 2>&1
 
-# CI: synthesis through placement, then the checks; the three modes run side by side on two threads each
+# CI: synthesis through placement with the scan chains, then the checks; the three modes run side by
+# side on two threads each
 ci-flow:
 	$(MAKE) --no-print-directory $(BUILD)/$(PLACED).odb
 	rm -f $(foreach mode,$(MODES),$(BUILD)/reports/$(mode)_summary.txt)
 	$(MAKE) --no-print-directory -j 3 modes SKIP_CHAIN=1
 	$(MAKE) --no-print-directory check SKIP_CHAIN=1
+	$(MAKE) --no-print-directory check-scan check-gates check-slvt ODB=$(BUILD)/$(PLACED).odb
 	$(MAKE) --no-print-directory early SKIP_CHAIN=1
 
 # Landing check

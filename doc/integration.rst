@@ -96,7 +96,8 @@ BIST
 
 BIST clears all back-pointers, so software must start it only at boot or
 after flushing both L1s. From the start write to the end of the run the block
-takes no new L1 request and no probe. Until its tracker, pipeline and queues
+looks up no new L1 request and no probe. Both are still taken into their input
+queues while there is room or credit, and wait there for the end of the run. Until its tracker, pipeline and queues
 are empty it keeps taking evictions and fills, and only then does the run
 begin. The mesh stop must keep delivering fills while it waits for probe
 credits.

@@ -533,14 +533,19 @@ BIST
 ----
 
 A write of 1 to ``BIST_CTRL`` is carried to the core domain as a pulse.
-The block then stops taking new L1 requests and probes, but keeps taking
-evictions, fills and replays until the tracker and every queue are empty.
+The block then starts no lookup for a new L1 request or probe, but keeps
+looking up evictions, fills and replays until the banks, the write queues,
+the tracker and the result and back-invalidate queues are empty. Requests and
+probes that arrive meanwhile are still taken into their input queues while
+there is room (``l1_req_ready``) or credit, and wait there for the end of the
+run. An eviction that arrives during the run waits in its queue too.
 It then runs March C- on all 16 macros in parallel, with the words all zeros
 or all ones: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0);
 up (r0). The run ends with every word zero, which is the invalid encoding, and
 admission reopens. ``STATUS`` shows busy during the run and done and pass
 after it, and ``BIST_FAIL`` shows which macros failed. A start while busy is
-ignored. ``hresetn`` does not stop a run. A core reset does, and its sweep
+ignored. ``BIST_CYCLES`` stops at 0xFFFF, and the wait for an empty pipeline
+has no time-out. ``hresetn`` does not stop a run. A core reset does, and its sweep
 leaves the arrays invalid.
 
 Software must start BIST only while the L1s hold no line, at boot or after

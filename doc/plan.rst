@@ -389,7 +389,9 @@ in placement order. Where a chain passes from the ``hclk`` tree to the
 ``core_clk`` tree it goes through a lockup latch, because in shift both trees
 hang off one tester clock with unbalanced insertion delays. The clock gates
 are ICGs behind a wrapper with their test enable on ``scan_enable``, so gated
-flops shift. There is a gate on each tracker entry and on each queue.
+flops shift. There is a gate on each tracker entry and on each queue. The
+gate of each collar's bypass register serves scan test alone, so both its
+enable and its test enable are ``test_mode``.
 
 Sizes and margins
 -----------------

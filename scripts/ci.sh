@@ -22,8 +22,8 @@ step() {
   fi
 }
 
-# Sign-off of the sources: lock, design.json, bench and mutants
-step signoff-function signoff run signoff/synonym_resolver.toml --only lock,design,bench,mutants -j 8 --out build/signoff_function
+# Sign-off of the sources: lock, design.json, bench, coverage and mutants
+step signoff-function signoff run signoff/synonym_resolver.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function
 
 # Four-state reset check: no control output unknown after either reset
 step reset-xcheck make --no-print-directory xcheck
