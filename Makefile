@@ -117,6 +117,13 @@ $(BUILD)/6_final.odb: $(if $(SKIP_CHAIN),,$(BUILD)/detail_route.odb) $(BUILD)/fi
 	$(call ROUTE_RUN,final)
 	FLOW_HOME=$(FLOW_HOME) bash flow/stream.sh $(BUILD) > /dev/null || { tail -20 $(BUILD)/logs/stream.log; rm -f $@; exit 1; }
 
+# Hand-off views: abstract LEF, Liberty at each corner and the functional SDC
+.PHONY: handoff
+handoff: $(if $(SKIP_CHAIN),,$(BUILD)/6_final.odb)
+	CORNER=slow FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/handoff.tcl > $(BUILD)/logs/handoff_slow.log 2>&1 || { tail -20 $(BUILD)/logs/handoff_slow.log; exit 1; }
+	CORNER=fast FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/handoff.tcl > $(BUILD)/logs/handoff_fast.log 2>&1 || { tail -20 $(BUILD)/logs/handoff_fast.log; exit 1; }
+	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/handoff/
+
 .PHONY: cts global_route detail_route final
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb

@@ -531,7 +531,9 @@ north centre column           DC logic and write queues of banks 2 and 3, AHB-Li
 
 Each bank group places, from the die edge inward, the stacked pair of
 back-pointer macros (2 × 42 um tall, as tall as a tag macro), then tag A, then
-tag B. After each macro a channel of 7 um holds its collar, compare logic and
+tag B. The two back-pointer macros stand 0.48 um (ten M4 tracks) apart,
+because each has an M4 pin 48 nm from its edge, which breaks M4 spacing to an
+abutting macro. After each macro a channel of 7 um holds its collar, compare logic and
 RD registers, with a row halo of 1 um inside the group. That leaves 5 um of
 rows. A tag collar with its compare logic is about 150 um2 of cells, which at
 70% density over the 84 um height needs 150 / 0.7 / 84 ≈ 2.6 um of rows. A

@@ -93,8 +93,9 @@ foreach bank [dict keys $macros] {
   verdict [expr {[lsort [lrange $kinds 0 1]] eq {bp_d bp_i} && [lrange $kinds 2 3] eq {tag_a tag_b}}] "bank $bank order from the edge: $kinds"
   set bp_d [[dict get $insts bp_d] getBBox]
   set bp_i [[dict get $insts bp_i] getBBox]
-  set stacked [expr {[$bp_d xMin] == [$bp_i xMin] && ($north ? [$bp_d yMin] == [$bp_i yMax] : [$bp_d yMax] == [$bp_i yMin])}]
-  verdict $stacked "bank $bank back-pointer pair stacked, bp_d at the die edge"
+  set gap [ord::dbu_to_microns [expr {$north ? [$bp_d yMin] - [$bp_i yMax] : [$bp_i yMin] - [$bp_d yMax]}]]
+  set stacked [expr {[$bp_d xMin] == [$bp_i xMin] && $gap >= 0.4 && $gap <= 1.0}]
+  verdict $stacked [format "bank $bank back-pointer pair stacked %.3f um apart, bp_d at the die edge" $gap]
   set edges [list $bp_d [[dict get $insts tag_a] getBBox] [[dict get $insts tag_b] getBBox]]
   for {set i 0} {$i < 2} {incr i} {
     set inner [lindex $edges [expr {$i + 1}]]

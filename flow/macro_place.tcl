@@ -54,14 +54,17 @@ foreach bank {0 1 2 3} {
 
   # bp_d sits at the die edge, bp_i next to the middle band. place_macro moves a macro up onto
   # the M4 tracks, so the north groups start one track pitch lower to stay inside the core.
+  # The pair stands ten M4 tracks apart, because each macro has an M4 pin 48 nm from its
+  # edge, which breaks M4 spacing against an abutting macro's obstruction.
+  set stack_gap [expr {10 * $track_pitch}]
   if {$north} {
     set y(tag) [expr {$core_top - $tag_height - $track_pitch}]
     set y(bp_d) [expr {$core_top - $bp_height - $track_pitch}]
-    set y(bp_i) [expr {$core_top - 2 * $bp_height - $track_pitch}]
+    set y(bp_i) [expr {$core_top - 2 * $bp_height - $stack_gap - $track_pitch}]
   } else {
     set y(tag) $core_bottom
     set y(bp_d) $core_bottom
-    set y(bp_i) [expr {$core_bottom + $bp_height}]
+    set y(bp_i) [expr {$core_bottom + $bp_height + $stack_gap}]
   }
 
   set orient [dict get $orientation $bank]

@@ -24,7 +24,7 @@ step() {
 }
 
 # The flow stops here if it cannot reach GDS, since every later step reads its results.
-step flow make --no-print-directory final
+step flow make --no-print-directory final handoff
 if [ $failed -gt 0 ]; then
   echo "signoff: the flow did not reach GDS"
   exit 1

@@ -1,0 +1,28 @@
+# Hand-off views of the final block: abstract LEF, and Liberty and SDC at one corner
+# Each corner is written in a session of its own. With both corners loaded, the fast view
+# took the slow clock-to-output and would hide hold misses at the top.
+source [file join [file dirname [info script]] common.tcl]
+set corner $::env(CORNER)
+set handoff $build/handoff
+file mkdir $handoff
+
+suppress_message STA 1212
+foreach lib $lib_files {
+  read_liberty [expr {$corner eq "fast" ? [string map {_SS_ _FF_} $lib] : $lib}]
+}
+foreach lef $lef_files {
+  read_lef $lef
+}
+read_db $build/6_final.odb
+read_spef $build/6_final.spef
+
+# The port drivers of the functional constraints give way to a plain input slew, since the
+# timing model would otherwise count the driving cell into every arc.
+set ::clock_tree_built 1
+read_sdc $project/constraints/func.sdc
+set_input_transition 20 [all_inputs]
+write_timing_model -library_name synonym_resolver_$corner $handoff/synonym_resolver_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $handoff/synonym_resolver.lef
+  write_sdc $handoff/synonym_resolver.sdc
+}
