@@ -272,11 +272,21 @@ module resolver_core
   logic [3:0] bank_replacement_done;
   logic [3:0] bank_idle;
 
-  // The banks close one cycle ahead of the BIST controller taking the macros. The idle flag is a
-  // cycle old, so a lookup granted in the cycle that the controller sees it would pass the drain.
+  // The banks close in the cycle that the BIST controller sees the pipeline idle and stay closed
+  // until the collars take the macros. The idle flag is a cycle old, so a lookup granted in that
+  // cycle, or one that arrives in it and is granted in the next, would pass the drain.
+  logic banks_closing;
   logic banks_closed;
 
-  assign banks_closed = bist_active | (bist_hold & pipeline_idle);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      banks_closing <= 1'b0;
+    end else begin
+      banks_closing <= bist_hold & pipeline_idle;
+    end
+  end
+
+  assign banks_closed = bist_active | (bist_hold & pipeline_idle) | banks_closing;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     bank_pipeline #(

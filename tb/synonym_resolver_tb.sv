@@ -188,6 +188,8 @@ module synonym_resolver_tb;
   logic [27:0] tag_base;
   longint probe_completions;
   longint class1_completions;
+  longint eviction_edge;
+  logic [1:0] last_outcome [line_t];
 
   // encodings
 
@@ -678,6 +680,7 @@ module synonym_resolver_tb;
         window_fill_delay += edge_index - message.cycle;
       end
       if (window_open && message.kind == SNP_EVICT) window_victims++;
+      if (message.kind == SNP_EVICT) eviction_edge = edge_index;
       message.cycle = edge_index;
       id = model.east_sent(message);
       if (message.kind == SNP_EVICT || message.kind == SNP_FILL) begin
@@ -726,6 +729,7 @@ module synonym_resolver_tb;
       end
     end
     model.result_seen(result);
+    last_outcome[result[37:0]] = result[41:40];
     last_progress = edge_index;
     if (request_sent_cycle.exists(result[37:0])) begin
       request_latency = int'(edge_index - request_sent_cycle[result[37:0]]);
@@ -1873,7 +1877,153 @@ module synonym_resolver_tb;
     auto_fill = 1;
     fill_latency = 5;
     wait_quiet("after core reset in BIST");
+    bist_eviction_offsets();
     check_counters("mbist");
+  endtask
+
+  // hclk and core_clk return to the same phase after this many core cycles
+  function automatic int phase_period();
+    int core_ps = int'(core_period * 1000.0);
+    int hclk_ps = int'(HCLK_PERIOD * 1000.0);
+    int a = core_ps;
+    int b = hclk_ps;
+    while (b != 0) begin
+      int rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return hclk_ps / a;
+  endfunction
+
+  // A register write issued here crosses to the core domain in the same number of cycles every time.
+  task automatic align_phase();
+    int period = phase_period();
+    do begin
+      @(posedge core_clk);
+      #(core_period / 4.0);
+    end while (cycle % period != 0);
+  endtask
+
+  task automatic wait_bist_done(string where);
+    logic [31:0] value;
+    longint start = cycle;
+    do ahb_read(REG_STATUS, value);
+    while (!value[2] && cycle - start < 8000);
+    if (value[3:0] != 4'b1101) fail($sformatf("%s: BIST status %h, expected done and pass", where, value));
+    ahb_expect(REG_BIST_FAIL, 32'h0, 32'h0000_FFFF);
+  endtask
+
+  // Two lines share a set, and the mesh stop evicts one of them around the BIST start. Offset k puts
+  // the eviction on the east pins k cycles after the cycle in which the start reaches the core. If
+  // its lookup reads the set before the March and writes it back after, the other line survives.
+  task automatic bist_eviction_offsets();
+    line_t line_a = make_line(2, 90, 28'h5E0_0001);
+    line_t line_b = make_line(2, 90, 28'h5E0_0002);
+    line_t probes [$];
+    logic [31:0] value;
+    longint issue;
+    longint write_cycles;
+    longint start_edge;
+    longint pulse_delay;
+    longint completions_before;
+    int missed_before;
+    int admitted;
+    string lookup;
+    string exercised = "";
+
+    // Find the start at the east pins. Probes go out every cycle across the start write. Those on the
+    // pins before the start pulse are looked up at once, and from its cycle on they wait for the run.
+    auto_fill = 0;
+    for (int k = 0; k < 40; k++) probes.push_back(make_line(k % 4, 128 + k, 28'h5E1_0000 + 28'(k)));
+    align_phase();
+    issue = cycle;
+    completions_before = probe_completions;
+    foreach (probes[k]) send_probe(probes[k], SNP_PROBE_SHARE);
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    write_cycles = cycle - issue;
+    wait_cycles(300);
+    admitted = int'(probe_completions - completions_before);
+    if (admitted < 1 || admitted > 30) begin
+      fail($sformatf("BIST start: %0d probes looked up before the run, the start is not bracketed", admitted));
+      return;
+    end
+    start_edge = probe_sent_cycle[probes[admitted - 1]] + 1;
+    if (probe_sent_cycle[probes[admitted]] != start_edge)
+      fail($sformatf("BIST start: probes at edges %0d and %0d do not bracket the start", start_edge - 1,
+                     probe_sent_cycle[probes[admitted]]));
+    pulse_delay = start_edge - issue;
+    model.clear_arrays();
+    wait_bist_done("BIST start found by probes");
+    ahb_read(REG_BIST_CYCLES, value);
+    $display("BIST start: %0d probes looked up first, start pulse %0d cycles after the write was issued, write done after %0d, BIST_CYCLES %0d",
+             admitted, pulse_delay, write_cycles, value[15:0]);
+    wait_quiet("probes across the BIST start");
+
+    for (int offset = 0; offset < 4; offset++) begin
+      // Each offset starts from a core reset, so that a line left over by one offset cannot reach the next.
+      start_core_reset();
+      wait_cycles(10);
+      end_core_reset();
+      wait_ready($sformatf("core reset before BIST eviction offset %0d", offset));
+
+      // two lines in ways 1 and 2 of one set, which share their tag word
+      send_request(line_a, 0, OP_READ, 2'd1);
+      send_request(line_b, 1, OP_FETCH, 2'd2);
+      wait_quiet($sformatf("misses before BIST eviction offset %0d", offset));
+      send_fill(line_a, ST_EXCLUSIVE, 1);
+      send_fill(line_b, ST_SHARED, 2);
+      wait_quiet($sformatf("fills before BIST eviction offset %0d", offset));
+
+      // eviction of line A at the chosen edge
+      missed_before = model.evictions_missed;
+      eviction_edge = -1;
+      align_phase();
+      issue = cycle;
+      start_edge = issue + pulse_delay;
+      fork
+        ahb_write(REG_BIST_CTRL, 32'h1);
+        begin
+          wait (cycle >= start_edge + offset - 1);
+          send_evict(line_a, 3'd1);
+        end
+      join
+      if (cycle - issue != write_cycles)
+        fail($sformatf("BIST eviction offset %0d: start write took %0d cycles, %0d when the start was found",
+                       offset, cycle - issue, write_cycles));
+      if (eviction_edge != start_edge + offset)
+        fail($sformatf("BIST eviction offset %0d: eviction taken at edge %0d, planned for %0d", offset, eviction_edge,
+                       start_edge + offset));
+
+      // Clear the model in mid-March. An eviction looked up ahead of the March has returned its credit
+      // by then, and one held for the run has not been looked up yet.
+      wait_cycles(300);
+      model.clear_arrays();
+      wait_bist_done($sformatf("BIST eviction offset %0d", offset));
+      ahb_read(REG_BIST_CYCLES, value);
+      wait_quiet($sformatf("BIST eviction offset %0d", offset));
+      lookup = model.evictions_missed == missed_before ? "before the March" : "after the March as a miss";
+      $display("BIST eviction offset %0d: eviction on the pins %0d cycles after the start pulse, looked up %s, BIST_CYCLES %0d",
+               offset, eviction_edge - start_edge, lookup, value[15:0]);
+      if (eviction_edge == start_edge + offset) exercised = {exercised, $sformatf(" %0d", offset)};
+
+      // every line misses after the run
+      last_outcome.delete();
+      send_request(line_a, 0, OP_READ, 2'd1);
+      send_request(line_b, 1, OP_FETCH, 2'd2);
+      wait_quiet($sformatf("lookups after BIST eviction offset %0d", offset));
+      foreach (last_outcome[line])
+        if (last_outcome[line] != OUT_MISS)
+          fail($sformatf("line %h survived BIST with an eviction at offset %0d", line, offset));
+      if (last_outcome.size() != 2) fail($sformatf("%0d results after BIST eviction offset %0d", last_outcome.size(), offset));
+
+      // fills for the misses, then the counters
+      if (last_outcome.exists(line_a) && last_outcome[line_a] == OUT_MISS) send_fill(line_a, ST_EXCLUSIVE, 1);
+      if (last_outcome.exists(line_b) && last_outcome[line_b] == OUT_MISS) send_fill(line_b, ST_SHARED, 2);
+      wait_quiet($sformatf("fills after BIST eviction offset %0d", offset));
+      check_counters($sformatf("BIST eviction offset %0d", offset));
+    end
+    $display("BIST eviction offsets exercised:%s", exercised);
+    auto_fill = 1;
   endtask
 
   // scan test with both resets straight from their pins and every macro bypassed, then functional mode again
@@ -2081,6 +2231,7 @@ module synonym_resolver_tb;
     binv_result_latency_max = -1;
     probe_completions = 0;
     class1_completions = 0;
+    eviction_edge = -1;
     credits[0] = 0;
     credits[1] = 0;
     initial_credits[0] = 0;

@@ -1,0 +1,74 @@
+Synonym resolver scan
+=====================
+
+Every flop of the block is a scan flop (``SDFHx*``), and the flops form eight
+chains between the ports ``scan_in[7:0]`` and ``scan_out[7:0]`` on the north
+edge. The RTL declares the ports and leaves them open, and the flow stitches
+the chains after global placement, so each chain follows the placement and
+its wires stay short. The chains carry every flop of both clock domains, the
+collar bypass registers included. The SRAM macros are not on a chain. In scan
+test their read data comes from each collar's bypass register.
+
+Shift
+-----
+
+A pattern shifts with ``test_mode`` and ``scan_enable`` high and one tester
+clock on both ``core_clk`` and ``hclk``, at 10 ns (the ``shift`` mode's
+constraints). ``test_mode`` takes both reset pins straight to the flops, so
+``core_rst_n`` and ``hresetn`` must be high while shifting. ``scan_enable``
+opens every tracker and queue clock gate through its test enable, and
+``test_mode`` opens the collar bypass gates.
+
+ASAP7's scan flop has only an inverted output, so each flop inverts the bit
+it passes on, and a lockup latch does not. A bit that enters ``scan_in[i]``
+leaves ``scan_out[i]`` after as many clocks as the chain has flops, inverted
+when that number is odd. Each chain has one port buffer at each end and no
+other inverting cell.
+
+Chains
+------
+
+The table gives the chains of the routed block that the flow builds from
+commit |commit|. The instance order of every chain, from ``scan_in`` to
+``scan_out``, is in the file ``doc/scan_chains.txt``, which the flow writes
+(``build/flow/reports/scan_chains.txt``) and which is copied here unchanged.
+
+|chain table|
+
+Stitching
+---------
+
+Flops are shared out evenly over the eight chains, in strips of equal flop
+count from west to east, and each strip goes to the scan ports in the same
+order along the north edge. A chain runs down the west half of its strip from
+the north edge and back up the east half, so both of its ends lie near its
+ports. The ``hclk`` flops (the AHB-Lite slave and the ``hclk`` side of the
+register crossing) open the chain of the strip that holds most of them, which
+takes that many fewer ``core_clk`` flops. A lockup latch (``DLLx1``, open
+while ``hclk`` is low) sits where that chain passes from the ``hclk`` flops to
+the ``core_clk`` flops, because in shift the two trees hang off one tester
+clock with different insertion delays. Every chain ends on a ``core_clk``
+flop, so that ``scan_out`` is timed against the clock of its own register in
+the functional modes as well.
+
+Once the clock trees are built, the flops of each chain's ``hclk`` and
+``core_clk`` parts are reordered by clock leaf: the flops on one leaf net
+follow each other, and leaves follow each other by distance. Most shift paths
+then see no skew, and hold repair has few of them to mend. The reorder keeps
+each chain's flops, ports and lockup latch.
+
+A synchronizer's first stage is always followed in its chain by its own
+second stage. Its output then feeds that flop alone, and no chain ends on it.
+
+Checks
+------
+
+``make check-scan`` traces the chains in a database from each ``scan_in``
+port and checks their count, their balance (within 10%), the lockup latch at
+each step between the trees and the chain ends. ``make scan-shift`` shifts a
+pseudo-random pattern through all eight chains of the final netlist at once,
+in Icarus with cell models made from the kit's Liberty, and checks each
+``scan_out`` and the value in every flop against the chain description. Both
+have been seen to fail on a broken chain (``make check-bad`` and
+``make scan-shift-bad``). Capture, the tester's timing and fault coverage are
+not simulated. Shift timing is judged by sign-off in the ``shift`` mode.
