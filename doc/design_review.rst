@@ -7,9 +7,10 @@ faults found then. Rows IR-1 to IR-5 come from a second review of the changes
 that the interface specification made to the architecture. A serious fault
 needed a change to the architecture or to a port, and a minor one was fixed
 locally in one unit, figure or floorplan rule. A row stays open until the test
-or run that covers it passes. The status column is from commit ``07e8d8c``:
-all ten bench runs passed on it in the sign-off bench check, and both models
-passed with ``make model``.
+or run that covers it passes. The status column is from commit ``fae49f7``:
+all eleven bench runs passed on it in the sign-off bench check. Both models
+passed with ``make model`` at commit ``07e8d8c``, and the model files have not
+changed since.
 Placement figures are from the placed database of the runs table, with ideal
 clocks; nothing is routed yet.
 
@@ -194,3 +195,45 @@ and the bank pipeline model.
        replays stay admitted.
      - ``+test=mbist``
      - passes
+
+Faults found later
+------------------
+
+These were found after the reviews, while the block was taken to layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - LF-1
+     - An eviction that reaches the east pins in the cycle of the BIST start
+       pulse, or one cycle later, is looked up after the controller has seen
+       the pipeline idle and before the collars take the macros. Its write
+       lands after the March, and a line survives the run.
+     - serious
+     - The banks close in the cycle that the controller sees the pipeline
+       idle and stay closed until the collars take the macros.
+     - ``+test=mbist`` (evictions 0 to 3 cycles after the start pulse)
+     - passes
+   * - LF-2
+     - The write-queue slot gates and the tracker entry gates take their
+       enable from the DC decision, which arrives up to 440 ps after the
+       gating check once the tree clocks the ICGs early.
+     - minor
+     - The gates open from registered DC state, and the flops hold when no
+       update applies.
+     - clock tree stage, bench
+     - passes
+   * - LF-3
+     - The stacked back-pointer macros abut, and each has an M4 pin 48 nm from
+       its edge, which breaks M4 spacing to the other macro.
+     - minor
+     - The pair stands 0.48 um apart.
+     - floorplan check, detailed route
+     - open until routed
