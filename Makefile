@@ -170,6 +170,7 @@ ROUTED ?= detail_route
 route_image: $(if $(SKIP_CHAIN),,$(BUILD)/$(ROUTED).odb)
 	STAGE=$(ROUTED) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/export_def.tcl > $(BUILD)/logs/route_image.log 2>&1
 	FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=$(BUILD)/$(ROUTED).def -rd png_file=runs/route.png -rd width=800 -r flow/image.py >> $(BUILD)/logs/route_image.log 2>&1
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=$(BUILD)/$(ROUTED).def -rd png_file=doc/route_small.png -rd width=300 -r flow/image.py >> $(BUILD)/logs/route_image.log 2>&1
 
 # CI: synthesis through placement with the scan chains, then the checks; the three modes run side by
 # side on two threads each

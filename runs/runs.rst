@@ -132,6 +132,36 @@ its utilization of the core.
      - 4 (M4 spacing) since the sixth pass
      - 26,147 um2, 58%
      - `route.rst`_
+   * - clock tree, stitched chains, commit 5a18a43
+     - 61,033 logic cells
+     - clock tree, stopped in hold repair
+     - -482.3 before repair
+     - -262,184 before repair
+     - -78.6 SS, -65.5 FF before repair
+     -
+     -
+     -
+     - `scan_and_gates.rst`_
+   * - clock tree, commit fae49f7
+     - 61,865 logic cells
+     - clock tree
+     - -21.8 / not run / not run
+     - -56.0
+     - +12.6 SS, +5.5 FF
+     -
+     -
+     - 26,014 um2, 58%
+     - `scan_and_gates.rst`_
+   * - global route, commit fae49f7
+     - 61,865 logic cells
+     - global route
+     - -10.7 / not run / not run
+     - -15.5
+     - +19.3 SS, +4.8 FF
+     - 0
+     -
+     - 26,051 um2, 58%
+     - `signoff_first.rst`_
 
 .. _synth_tracker_entries.rst: synth_tracker_entries.rst
 .. _select_buffer.rst: select_buffer.rst
@@ -143,3 +173,5 @@ its utilization of the core.
 .. _placement_release.rst: placement_release.rst
 .. _clock_tree.rst: clock_tree.rst
 .. _route.rst: route.rst
+.. _scan_and_gates.rst: scan_and_gates.rst
+.. _signoff_first.rst: signoff_first.rst

@@ -51,6 +51,14 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# Scan ports in the functional modes: half a core_clk period on each side, so that the live
+# chains leave no port without a budget; nothing samples them at speed
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
 # Scan shift at 10 ns: the tester's budget on every port
 [[timing.port]]
 name = "*"
