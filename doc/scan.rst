@@ -29,11 +29,67 @@ Chains
 ------
 
 The table gives the chains of the routed block that the flow builds from
-commit |commit|. The instance order of every chain, from ``scan_in`` to
+commit ``fae49f7`` (run record *First routed block and full sign-off run*). The instance order of every chain, from ``scan_in`` to
 ``scan_out``, is in the file ``doc/scan_chains.txt``, which the flow writes
 (``build/flow/reports/scan_chains.txt``) and which is copied here unchanged.
 
-|chain table|
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - flops
+     - hclk flops
+     - lockup latches
+     - first flop
+     - last flop
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - 1,511
+     - 0
+     - 0
+     - ``u_bank3_tag_a.u_collar.bypass_word[57]$_DFF_P_``
+     - ``u_bank1_tag_a.u_collar.bypass_word[21]$_DFF_P_``
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - 1,511
+     - 0
+     - 0
+     - ``u_bank3_tag_b.u_collar.bypass_word[50]$_DFF_P_``
+     - ``u_bank3_tag_a.u_collar.bypass_word[47]$_DFF_P_``
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - 1,511
+     - 0
+     - 0
+     - ``u_core.g_bank[3].u_bank.u_write_queue.g_slot[4].slot_tag[12]$_DFF_P_``
+     - ``u_core.g_bank[1].u_bank.u_write_queue.g_slot[4].slot_tag[1]$_DFF_P_``
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - 1,511
+     - 0
+     - 0
+     - ``u_core.g_bank[3].u_bank.u_write_queue.g_slot[4].slot_tag[53]$_DFF_P_``
+     - ``u_core.g_bank[1].u_bank.u_write_queue.g_slot[5].slot_tag[45]$_DFF_P_``
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - 1,511
+     - 106
+     - 1
+     - ``u_ahb.read_data[4]$_DFFE_PP_``
+     - ``u_core.g_bank[2].u_bank.u_write_queue.g_slot[2].slot_tag[35]$_DFF_P_``
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - 1,511
+     - 0
+     - 0
+     - ``u_core.g_bank[2].u_bank.u_write_queue.g_slot[0].slot_tag[55]$_DFF_P_``
+     - ``u_core.g_bank[2].u_bank.u_write_queue.g_slot[4].slot_tag[49]$_DFF_P_``
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - 1,511
+     - 0
+     - 0
+     - ``u_bank2_tag_b.u_collar.bypass_word[49]$_DFF_P_``
+     - ``u_core.g_bank[2].u_bank.u_write_queue.g_slot[0].slot_tag[121]$_DFF_P_``
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - 1,512
+     - 0
+     - 0
+     - ``u_bank2_tag_a.u_collar.bypass_word[2]$_DFF_P_``
+     - ``u_core.g_bank[2].u_bank.u_write_queue.g_slot[0].slot_written[2]$_DFF_P_``
 
 Stitching
 ---------
@@ -53,9 +109,11 @@ the functional modes as well.
 
 Once the clock trees are built, the flops of each chain's ``hclk`` and
 ``core_clk`` parts are reordered by clock leaf: the flops on one leaf net
-follow each other, and leaves follow each other by distance. Most shift paths
-then see no skew, and hold repair has few of them to mend. The reorder keeps
-each chain's flops, ports and lockup latch.
+follow each other, and leaves follow each other by distance from the
+``scan_in`` end. Most shift paths then see no skew, and hold repair has few of
+them to mend. The reorder keeps each chain's flops, ports and lockup latch,
+but not the loop back to the north edge, so a chain's last flop can lie
+anywhere in its strip.
 
 A synchronizer's first stage is always followed in its chain by its own
 second stage. Its output then feeds that flop alone, and no chain ends on it.
