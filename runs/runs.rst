@@ -162,6 +162,16 @@ its utilization of the core.
      -
      - 26,051 um2, 58%
      - `signoff_first.rst`_
+   * - detailed route and sign-off, commit fae49f7
+     - 61,865 logic cells
+     - GDS, full sign-off run
+     - -5.0 / -5.0 / +4,860 (sign-off, SS)
+     - -21.7 (extracted, flow)
+     - -8.6 FF in func, -251 SS in shift (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 11,755 um2 of cells without fill and taps, 57.9% with macros
+     - `signoff_first.rst`_
 
 .. _synth_tracker_entries.rst: synth_tracker_entries.rst
 .. _select_buffer.rst: select_buffer.rst

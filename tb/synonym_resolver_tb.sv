@@ -1464,6 +1464,29 @@ module synonym_resolver_tb;
       for (int k = 0; k < 16; k++) send_probe(tracked[k], SNP_PROBE_INV);
       wait_quiet("parked replays, probes");
     end
+
+    // back-pointer D rewrites of one bank 3 set, back to back
+    // Every L1-D read of the set's eight ways reads and rewrites the same back-pointer D word, so the
+    // words wait in the write queue at the drain threshold and each read must take the newest one. A
+    // pass of sixteen reads and one L1-I fetch writes seventeen entries, so the six passes start at each
+    // slot of the queue once. A word forwarded or drained out of age order shows in the back-invalidates
+    // of later reads and of the final probes. A request waits while its line still owes a result.
+    auto_fill = 1;
+    fill_latency = 2;
+    for (int k = 0; k < 8; k++) send_request(make_line(3, 210, 28'h3F1_0000 + 28'(k)), 1, OP_FETCH, 2'd0);
+    wait_quiet("set rewrite preload");
+    auto_fill = 0;
+    for (int pass = 0; pass < 6; pass++) begin
+      for (int k = 0; k < 17; k++) begin
+        line = make_line(3, 210, 28'h3F1_0000 + 28'(k % 8));
+        while (queued_line(line) || model.request_outstanding(line)) @(posedge core_clk);
+        if (k < 16) send_request(line, 0, OP_READ, 2'(2 * pass + k / 8 + 1));
+        else send_request(line, 1, OP_FETCH, 2'(pass + 1));
+      end
+      wait_quiet("set rewrite stream");
+    end
+    for (int k = 0; k < 8; k++) send_probe(make_line(3, 210, 28'h3F1_0000 + 28'(k)), SNP_PROBE_INV);
+    wait_quiet("set rewrite probes");
     check_counters("ordering");
   endtask
 

@@ -6,76 +6,114 @@ from the mesh, keeps a back-pointer for each line that the core's L1 data or
 instruction cache holds, and sends a back-invalidate west when a line must
 leave an L1 or move to another synonym position. It has four banks of 256 sets
 by eight ways in 16 SRAM macros, a fill tracker of 16 entries, an AHB-Lite
-register port with a March C- BIST controller, and is built flat in ASAP7 for
-850 MHz.
+register port with a March C- BIST controller, full scan in eight chains, and
+is built flat in ASAP7 for 850 MHz.
 
-![Placed block](doc/placement_small.png)
+![Routed block](doc/route_small.png)
 
-The picture is the detailed placement of the landing check at commit
-`f308618` (run record *Placement of the frozen-candidate RTL*, larger picture
-in `runs/placement.png`): the four bank groups in the corners, each with its
-stacked back-pointer pair at the die edge and its two tag macros inside, and
-the lookup logic in the middle band and centre columns.
+The picture is the routed block of the sign-off run below (larger picture in
+`runs/route.png`): the four bank groups in the corners, each with its stacked
+back-pointer pair at the die edge and its two tag macros inside, and the
+lookup logic in the middle band and centre columns.
 
 ## Status
 
-The block is **not signed off**. The RTL is complete at full size and passes
-its testbench. The flow reaches detailed placement with setup timing met at
-the slow corner with ideal clocks. A first clock tree and global route were
-run on the placed netlist of commit `242d150`, which still dropped
-back-pointer writes: no overflow, setup -1.2 ps at SS, hold +34.0 ps at SS and
-+11.7 ps at FF after repair (run records *First clock tree* and *First
-routing*). Its detailed route came down from 25,858 markers to 4 spacing
-markers on M4, which stayed through the later passes, and it had not finished
-when this was written. The routed stages, GDS and the full `signoff run` are
-the next work, on the current netlist.
+The block is **not signed off**. It has been taken from RTL to GDS at full
+size, and one full `signoff run` in all three modes (func, mbist, shift) on
+that GDS ended with 26 checks passed and two failed, slack and clocks, whose
+misses stand in `signoff/pending` with their figures:
 
-Bench figures are from `signoff run signoff/synonym_resolver.toml --only
-lock,design,bench,mutants` at commit `07e8d8c`, and placement figures from
-`make ci-flow` in a fresh clone of commit `f308618`, which has the same RTL.
+- setup at SS misses by 5.0 ps on seven endpoints in func and mbist;
+- hold at FF misses by 8.6 ps on three data inputs of one back-pointer macro;
+- in shift, hold misses by up to 251 ps on 12 to 16 paths from `hclk` to
+  `core_clk` registers, and output hold by up to 184 ps on 34 `ahb_hrdata`
+  pins, because one tester clock drives both trees and the `hclk` tree is
+  about 360 ps shorter than the `core_clk` tree;
+- one register clock pin has a slew of 62.2 ps at TT, over 60 ps.
+
+Bench, coverage, mutants, gate-level simulation of the synthesized and the
+final netlist, equivalence, the RTL comparison, structure, crossings,
+placement, macros, grid, routing, power, IR drop, DRC, LVS, corners,
+parasitics, electrical, SDC, constraints and exceptions pass. The own checks
+(SLVT share, clock gates, clock tree budget, scan chains), the scan shift
+simulation through all eight chains of the final netlist and the four-state
+reset check pass.
+
+All layout and sign-off figures below come from commit `fae49f7` built stage
+by stage with `make` in one work tree and signed off at commit `3821368`
+(run record *First routed block and full sign-off run*, `runs/signoff_first.rst`).
+That build was not one `make signoff` from a clean checkout, which has not
+been run yet. Figures that rest on the SRAMs' typical-only timing view or on
+their stated power are estimates.
+
+## RTL freeze
+
+The RTL is frozen at commit `fae49f7`. Later RTL changes need a reason from a
+report, a review or a failing test, and are listed here with it. The last
+changes before the freeze, each with its reason, are in the run record
+*Scan chains and clock gate enables* and in the design review's *Faults found
+later* (LF-1 to LF-3).
+
+## Targets
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
 | request lookups a cycle, requests alone | at least 1.0 | 1.000 | bench `test=requests` |
-| mixed lookups a cycle, requests and probes saturated | at least 1.5 | 1.712 (m 0.064, v 0.193, fill latency 25) | bench `test=workload` |
+| mixed lookups a cycle, requests and probes saturated | at least 1.5 | 1.712 (miss share 0.064, victim share 0.193, fill latency 25) | bench `test=workload` |
 | request latency, west pins to east pins | at most 5 cycles | 4 (5 when the hit sends a back-invalidate) | bench `test=latency` |
 | snoop latency, east pins to west pins | at most 5 cycles | 4 | bench `test=latency` |
 | March C- on 16 macros through AHB-Lite | at most 6,000 cycles | 2,591 | bench `test=mbist` |
-| core clock 850 MHz, setup at SS, 5% OCV | WNS at least 0 | func -1.2 ps, mbist -1.2 ps (TNS -1.3 ps) at detailed placement, ideal clocks | `make ci-flow` |
-| scan shift 100 MHz | WNS at least 0 | +7,237 ps at detailed placement | `make ci-flow` |
-| hold at SS and FF | WNS at least 0 | +34.0 ps SS, +11.7 ps FF at global route, netlist of `242d150` | run record *First routing* |
-| starting utilization | 53% | 53.0% | floorplan check |
-| outline height over width | 1.5 | 1.4998 | floorplan check |
+| core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | func and mbist -5.0 ps (7 endpoints) | sign-off slack |
+| fabric clock 400 MHz | slack at least 0 | met in func and mbist | sign-off slack |
+| scan shift 100 MHz, setup | slack at least 0 | +4,860 ps at SS | sign-off slack |
+| hold at SS and FF, func and mbist | slack at least 0 | +14.5 ps SS, -8.6 ps FF (3 endpoints, func) | sign-off slack |
+| hold in shift | slack at least 0 | -251 ps SS, -172 ps FF (hclk to core_clk paths), output hold -184 ps | sign-off slack |
+| starting utilization | 53% | 53.0%; 57.9% routed | floorplan check, sign-off placement |
+| outline height over width | 1.5 | 1.4995 (175.0 x 262.4 um die) | floorplan check |
 | pin edges: L1 west, mesh stop east, AHB-Lite, clocks, test north | as stated | met | floorplan check |
-| SLVT share | at most 25% of cells | 0% at placement (SLVT barred so far) | `flow/count_cells.tcl` |
-| size | about 48,000 cells | 60,959 logic cells at 16 tracker entries | runs table, first synthesis record |
-| static IR drop per rail | at most 3% | not run | open |
-| signal layers | M1 to M7 | M2 to M7; global route without overflow, detailed route not finished | run record *First routing* |
-| full scan, eight chains within 10% | as stated | flops swapped to scan flops, not stitched | open |
-| clock gating on the tracker and queues | present | 83 clock gates in the netlist | `flow/count_cells.tcl` |
+| SLVT share | at most 25% of cells | 0 of 77,060 | `make check-slvt` |
+| size | about 48,000 cells (ceiling 96,000) | 61,865 logic cells | sign-off size |
+| static IR drop per rail | at most 3% | 0.50% VDD, 0.52% VSS at 93.7 mW, fed at every block pin | sign-off ir |
+| signal layers | M1 to M7 | M2 to M7, no router marker, DRC and LVS clean | sign-off routing, drc, lvs |
+| full scan, eight chains within 10% | as stated | 8 chains of 1,511 and 1,512 flops, one lockup latch; shift simulation passes | `make check-scan`, `make scan-shift` |
+| clock gating on the tracker and queues | present | 83 ICGs, every tracker entry and queue | `make check-gates` |
+| clock tree budget of the plan | skew 117.6 ps, insertion 588 ps | `core_clk` 88.5 ps and 438.3 ps at SS | `make check-tree` |
+| coverage of lines and branches | at least 90% | 99.76% and 99.69% | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | sign-off mutants |
 
 The size is over the plan. Sixteen tracker entries is the smallest that the
 specification allows, and the bank pipelines with their word-wide write
 queues and forwarding are larger than the plan estimated. The run record
 *Synthesis size and TRACKER_ENTRIES* has the counts.
 
-Placed netlists before commit `4969657` drop every back-pointer write: Yosys
-read a variable part-select in the bank pipeline differently from the
-simulators (run record *Bench bring-up on the full RTL*).
-
 ## What is open
 
-- Clock trees, routing, GDS, the final netlist and the full sign-off run in
-  all three modes. No hold, IR-drop, DRC or LVS figure exists yet.
-- Scan stitching into eight chains with lockup latches, and the scan shift
-  simulation.
-- Coverage is not run. Mutants run in CI and pass their bars (27 of 30, and
-  14 of 20 in control logic), but nine survivors have no better test yet:
-  the collars' BIST write-enable register stuck at 1 (twice), the parity
-  check of the RD hit, a tracker entry's parked synonym bit, two in the BIST
-  controller's element and idle logic, the register crossing's quiet
-  constant, and the collar bypass clock gate's enable (twice). The bench never
-  runs `test_mode` and cannot plant a parity or memory fault.
+- The timing misses above (`signoff/pending`). The func and mbist misses of
+  5.0 ps setup and 8.6 ps hold are for a timing ECO on the routed database,
+  as a scripted stage of the flow, which has not been written and run yet.
+  The shift misses need the `hclk` tree to get the insertion delay of the
+  `core_clk` tree in the clock tree stage. The clock pin slew needs a look at
+  that leaf.
+- One `make signoff` from a clean checkout has not been run: the figures come
+  from the stage-by-stage build described above.
+- IR drop is fed at every block pin of the grid, since the chip's bumps are
+  not known here, so 0.5% is a lower bound.
+- Mutants pass their bars (28 of 30, and 14 of 20 in control logic, two
+  proved equivalent, in `signoff run --only bench,coverage,mutants` at the
+  landing commit). Survivors without a test that catches them: the
+  collars' BIST write-enable register stuck at 1 (the memory models return
+  the old word on a write of the same value), the parity check of the RD hit
+  (no input can plant bad parity), the BIST controller's drain condition and
+  element logic (registers overwritten before use), the register crossing's
+  quiet constant (the specification gives no wait count), and the collar
+  bypass clock gate's enable (the test enable holds the gate open). A
+  write-queue age-matrix survivor of the full run now has a case in
+  `test=ordering`, which the mutant run catches; that case depends on the
+  queue's drain threshold of 5.
+- A request stream that sends six requests in a row to one bank fills its
+  write queue to the drain threshold and can hold `l1_req_ready` low for a
+  cycle, so the one-lookup-a-cycle figure holds for the bench's streams, not
+  for every stream.
 - The specification's planned size of 48,000 cells is exceeded (see above).
 
 ## Layout
@@ -86,27 +124,45 @@ simulators (run record *Bench bring-up on the full RTL*).
 | `tb/` | self-checking testbench, reference model, own SRAM models |
 | `model/` | Murphi models of the message protocol and of one bank pipeline |
 | `constraints/` | SDC for the modes func, mbist and shift |
-| `flow/` | ORFS synthesis settings and the Tcl stages of the flow |
-| `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, integration notes, design review, models |
-| `runs/` | runs table and one record for each run that decided something |
+| `flow/` | ORFS synthesis settings, the Tcl stages of the flow and the own checks |
+| `scripts/` | landing check, full sign-off, four-state reset check, scan shift simulation |
+| `tests/` | inputs of the own checks, planted faults that each must fail, the clock gate model |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `doc/` | plan, interface, integration notes, design review, models, MBIST, scan |
+| `runs/` | runs table, one record for each run that decided something, report excerpts |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs `signoff run signoff/synonym_resolver.toml --only
-lock,design,bench,mutants`, then `make xcheck` (a four-state simulation of the
-top in Icarus that fails if a control output is unknown after either reset),
-then `make ci-flow`: synthesis and the flow through
-detailed placement, the timing check of each mode (it fails on an
-unconstrained endpoint or a constraint that matches nothing), the floorplan
-check, and `signoff run --early` on the placed database. It took 30
-minutes on this machine.
+lock,design,bench,coverage,mutants`, then `make xcheck` (a four-state
+simulation of the top in Icarus that fails if a control output is unknown
+after either reset), then `make ci-flow`: synthesis and the flow through scan
+stitching and detailed placement, the timing check of each mode (it fails on
+an unconstrained endpoint or a constraint that matches nothing), the
+floorplan check, the scan, clock gate and SLVT checks on the placed database,
+and `signoff run --early` on it.
 
-Other targets: `make synth`, `make floorplan` and the later stages each save a
-database under `build/flow/`; `make modes`, `make check`, `make early`, `make
-image`; `make model` runs the Murphi models (outside CI, needs the Debian
-package `rumur`).
+`make signoff` rebuilds everything from a clean checkout: the flow to GDS
+(`make final`), the hand-off views (`make handoff`: GDS, abstract LEF, Liberty
+at SS and FF, netlist, SPEF, SDC under `build/flow/handoff/`), the full
+`signoff run` in all three modes, the own checks (`make own-checks`: SLVT
+share, clock gates, clock tree skew and insertion delay, scan chains), the
+scan shift simulation of the final netlist (`make scan-shift`) and the
+four-state reset check. It takes three to four hours on 8 threads and runs
+outside CI.
+
+Each own check has been seen to fail on a planted fault: `make check-bad`
+(a database with 30% SLVT cells, a queue off its clock gate, twelve buffers in
+front of one register's clock, a broken chain, a misplaced lockup latch, a
+chain ending on a synchronizer) and `make scan-shift-bad` (a skipped and a
+swapped flop).
+
+Other targets: `make synth`, `make floorplan` and each later stage save a
+database under `build/flow/` and run again only when the content of their
+inputs changes; `make modes`, `make check`, `make early`, `make image`,
+`make route_image`; `make model` runs the Murphi models (outside CI, needs the
+Debian package `rumur`).
 
 The project needs these tools as installed on the machine: the `signoff`
 command (the project's sign-off; only its SIGNOFF PASS counts), OpenROAD and
