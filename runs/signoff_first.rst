@@ -110,8 +110,16 @@ check:
    N/A   record       21 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL synonym_resolver (not signed off): 26 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-With the misses below listed in ``signoff/pending``, the same checks give
-SIGNOFF OPEN (see the closing lines of this record). Figures of the run:
+With the misses below listed in ``signoff/pending``, the two failing checks
+give OPEN (run with ``--only slack,clocks`` on the same database, after the
+list was written):
+
+.. code-block:: text
+
+   OPEN  slack        45 of 54 items passed, 415 s
+   OPEN  clocks       18 of 21 items passed, 1069 s
+
+ Figures of the run:
 setup slack -5.0 ps (func and mbist at SS), hold slack -8.6 ps in func at FF
 and -251 ps in shift at SS, ``core_clk`` mean register arrival 387 ps at SS,
 power 93.7 mW on the workload (71.4 mW of it the macros' stated and Liberty
