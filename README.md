@@ -149,8 +149,8 @@ at SS and FF, netlist, SPEF, SDC under `build/flow/handoff/`), the full
 `signoff run` in all three modes, the own checks (`make own-checks`: SLVT
 share, clock gates, clock tree skew and insertion delay, scan chains), the
 scan shift simulation of the final netlist (`make scan-shift`) and the
-four-state reset check. It takes three to four hours on 8 threads and runs
-outside CI.
+four-state reset check. From the stage times of the run above it should take
+three to four hours on 8 threads; it runs outside CI.
 
 Each own check has been seen to fail on a planted fault: `make check-bad`
 (a database with 30% SLVT cells, a queue off its clock gate, twelve buffers in
