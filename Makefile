@@ -57,6 +57,7 @@ ROUTE_SCRIPTS = flow/common.tcl flow/corners.tcl
 $(eval $(call key_rule,cts,$(ROUTE_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
 $(eval $(call key_rule,global_route,$(ROUTE_SCRIPTS) flow/global_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
 $(eval $(call key_rule,detail_route,$(ROUTE_SCRIPTS) flow/detail_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
+$(eval $(call key_rule,eco,$(ROUTE_SCRIPTS) flow/eco.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
 $(eval $(call key_rule,final,flow/common.tcl flow/final.tcl flow/stream.sh,$(ROUTE_SETTINGS)))
 
 STAGE_RUN = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
@@ -111,9 +112,12 @@ $(BUILD)/global_route.odb: $(BUILD)/cts.odb $(BUILD)/global_route.key
 	$(call ROUTE_RUN,global_route)
 $(BUILD)/detail_route.odb: $(BUILD)/global_route.odb $(BUILD)/detail_route.key
 	$(call ROUTE_RUN,detail_route)
+# Timing ECO on the routed database, on its own extraction
+$(BUILD)/eco.odb: $(BUILD)/detail_route.odb $(BUILD)/eco.key
+	$(call ROUTE_RUN,eco)
 
 # Filler, final database, netlist, parasitics and GDS
-$(BUILD)/6_final.odb: $(if $(SKIP_CHAIN),,$(BUILD)/detail_route.odb) $(BUILD)/final.key
+$(BUILD)/6_final.odb: $(if $(SKIP_CHAIN),,$(BUILD)/eco.odb) $(BUILD)/final.key
 	$(call ROUTE_RUN,final)
 	FLOW_HOME=$(FLOW_HOME) bash flow/stream.sh $(BUILD) > /dev/null || { tail -20 $(BUILD)/logs/stream.log; rm -f $@; exit 1; }
 
@@ -124,10 +128,11 @@ handoff: $(if $(SKIP_CHAIN),,$(BUILD)/6_final.odb)
 	CORNER=fast FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/handoff.tcl > $(BUILD)/logs/handoff_fast.log 2>&1 || { tail -20 $(BUILD)/logs/handoff_fast.log; exit 1; }
 	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/handoff/
 
-.PHONY: cts global_route detail_route final
+.PHONY: cts global_route detail_route eco final
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/6_final.odb
 
 # Timing of each mode at the slow corner
@@ -165,7 +170,7 @@ image: $(PLACED_ODB)
 	FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=$(BUILD)/$(PLACED).def -rd png_file=runs/placement.png -rd width=800 -r flow/image.py >> $(BUILD)/logs/image.log 2>&1
 
 # The routed block, or with ROUTED=global_route the block before detailed routing
-ROUTED ?= detail_route
+ROUTED ?= eco
 .PHONY: route_image
 route_image: $(if $(SKIP_CHAIN),,$(BUILD)/$(ROUTED).odb)
 	STAGE=$(ROUTED) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/export_def.tcl > $(BUILD)/logs/route_image.log 2>&1

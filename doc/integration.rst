@@ -118,7 +118,10 @@ both, in shift   100 MHz      one tester clock driving both pins
 The port budgets count from the mean arrival of each clock at the block's
 registers, so the chip clock tree balances that point against the registers
 of the L1s and the mesh stop. The hand-off Liberty carries the block's
-insertion delay. ``test_mode`` is static and set before the clocks start, and
+insertion delay. The ``hclk`` registers sit behind a buffer chain that gives
+them about the ``core_clk`` insertion delay, so that one tester clock on both
+pins shifts the block as one domain; the AHB-Lite side of the chip sees that
+delay on ``hclk`` too. ``test_mode`` is static and set before the clocks start, and
 ``scan_enable`` is high only while shifting.
 
 The neighbours have these shares of the cycle at the pins, and the block's

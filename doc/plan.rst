@@ -659,8 +659,15 @@ clock pins, so each macro is driven by a clock buffer next to it. The ICGs of
 the tracker entries and queues sit inside the tree, near the flops they gate.
 
 ``hclk`` has a small tree in the north centre column, for the AHB-Lite slave
-and the hclk side of the crossings. In shift the tester drives
-both clock pins, and the lockup latch covers the step between the trees.
+and the hclk side of the crossings, behind a chain of LVT buffers at the
+``hclk`` pin that gives its registers the mean insertion delay of the
+``core_clk`` registers at SS. In shift the tester drives both clock pins from
+one clock, so the functional paths and the AHB-Lite outputs between the two
+trees are timed as one domain, and a short ``hclk`` tree missed hold there by
+the difference of the trees. The lockup latch covers what is left of that
+difference at the other corners. In func and mbist the clocks are asynchronous,
+the crossings are bounded without clock latency and the AHB-Lite budgets
+count from the ``hclk`` mean, so the chain moves no check there.
 
 The port budgets count from the mean clock arrival at the registers, so the
 input and output registers on the three edges are kept near the mean

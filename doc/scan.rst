@@ -103,7 +103,8 @@ register crossing) open the chain of the strip that holds most of them, which
 takes that many fewer ``core_clk`` flops. A lockup latch (``DLLx1``, open
 while ``hclk`` is low) sits where that chain passes from the ``hclk`` flops to
 the ``core_clk`` flops, because in shift the two trees hang off one tester
-clock with different insertion delays. Every chain ends on a ``core_clk``
+clock. The ``hclk`` tree is balanced to the ``core_clk`` tree at SS only, so
+their insertion delays differ at the other corners. Every chain ends on a ``core_clk``
 flop, so that ``scan_out`` is timed against the clock of its own register in
 the functional modes as well.
 

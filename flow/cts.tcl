@@ -97,6 +97,115 @@ check_placement -verbose
 # The port budgets now count from the mean register arrival.
 read_built_constraints
 estimate_parasitics -placement
+
+# hclk tree to the core_clk insertion delay
+# In the shift mode one tester clock drives both clock pins, so the paths and ports between the
+# hclk registers and the rest of the block see the difference of the two trees as skew: about
+# 360 ps at SS with a stock hclk tree, which the shift mode missed as hold on the crossing
+# paths and the AHB read data. A chain of LVT buffers at the hclk port brings the hclk
+# registers' mean arrival at SS to within half a buffer of core_clk's. In func
+# and mbist the clocks are asynchronous, the crossings are bounded without clock latency and the
+# AHB budgets count from the hclk mean, so the chain moves no at-speed check.
+proc add_hclk_delay {index master x y} {
+  set block [ord::get_db_block]
+  set port_net [$block findNet hclk]
+  set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set name hclk_delay_$index
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set inst [odb::dbInst_create $block $master $name]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $port_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc balance_hclk {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set master [$db findMaster BUFx2_ASAP7_75t_L]
+  if {$master eq "NULL"} { error "cts: no BUFx2_ASAP7_75t_L" }
+  # The chain stands 5 um inside the core from the hclk port.
+  set port [lindex [[$block findBTerm hclk] getBPins] 0]
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set margin [ord::microns_to_dbu 5]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+
+  # The gap is measured once over all registers. Each step is then judged at one register of
+  # the hclk tree, since a full timing update a step took minutes. All hclk registers share the
+  # chain, so their mean moves with that one register. (The tree's root alone would overstate
+  # the step: the chain sharpens the edge at the root, whose own delay then shrinks.)
+  set target [mean_clock_arrival core_clk slow]
+  set start [mean_clock_arrival hclk slow]
+  set gap [expr {$target - $start}]
+  puts [format "cts: mean arrival at SS: core_clk %.1f ps, hclk %.1f ps, gap %.1f ps" $target $start $gap]
+  set roots [lmap iterm [[$block findNet hclk] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $roots] != 1} { error "cts: hclk port drives [llength $roots] pins, not one tree root" }
+  set inst [[lindex $roots 0] getInst]
+  set sink ""
+  while {$sink eq ""} {
+    set net [[$inst getFirstOutput] getNet]
+    set next ""
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set load_master [[$load getInst] getMaster]
+      if {[string match BUF* [$load_master getName]]} {
+        set output [[$load getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { set next [$load getInst] }
+      } elseif {[[$load getMTerm] getSigType] eq "CLOCK" && [string match SDF* [$load_master getName]]} {
+        set sink $load
+        break
+      }
+    }
+    if {$sink eq ""} {
+      if {$next eq ""} { error "cts: no register found below [$inst getName]" }
+      set inst $next
+    }
+  }
+  set reference [sta::find_pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+  if {$reference eq "NULL" || $reference eq ""} { error "cts: no timing pin for [[$sink getInst] getName]" }
+  puts "cts: hclk steps judged at [get_full_name $reference]"
+  # The register's rising-edge arrival at SS, midway between early and late, as the mean takes it
+  proc arrival_at {pin} {
+    sta::find_timing_cmd 0
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times hclk slow]} { error "cts: no hclk arrival at [get_full_name $pin]" }
+    return [sta::time_sta_ui [dict get $times hclk slow]]
+  }
+  set base [arrival_at $reference]
+  set added 0.0
+  set step 0.0
+  set count 0
+  while {$gap - $added > $step / 2} {
+    if {$count == 60} { error "cts: 60 buffers leave hclk [format %.1f [expr {$gap - $added}]] ps short of core_clk" }
+    # After the first buffer, all but the last two of those still needed go in at once.
+    set batch [expr {$step > 0 ? max(1, int(($gap - $added) / $step) - 2) : 1}]
+    for {set i 0} {$i < $batch} {incr i} {
+      add_hclk_delay $count $master $x $y
+      incr count
+    }
+    estimate_parasitics -placement
+    set now [expr {[arrival_at $reference] - $base}]
+    puts [format "cts: %d hclk buffers, %.1f ps later at that register" $count $now]
+    set step [expr {($now - $added) / $batch}]
+    if {$step <= 0} { error "cts: a buffer at the hclk port added no delay" }
+    set added $now
+  }
+  puts [format "cts: %d buffers at the hclk port add %.1f ps at SS" $count $added]
+  puts [format "cts: mean arrival at SS: core_clk %.1f ps, hclk %.1f ps" $target [mean_clock_arrival hclk slow]]
+  puts [format "cts: mean arrival at FF: core_clk %.1f ps, hclk %.1f ps" \
+    [mean_clock_arrival core_clk fast] [mean_clock_arrival hclk fast]]
+}
+balance_hclk
+detailed_placement
+estimate_parasitics -placement
+read_built_constraints
 report_corners "cts before repair"
 
 # Setup at SS, then hold at SS and FF

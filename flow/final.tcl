@@ -1,6 +1,6 @@
 # Filler, final database, netlist and parasitics
 source [file join [file dirname [info script]] common.tcl]
-load_stage detail_route
+load_stage eco
 
 # Filler and decap in every free site
 # Decap goes first, so that it takes the larger gaps.
