@@ -55,6 +55,7 @@ ROUTE_CORES ?= 8
 ROUTE_SETTINGS = $(ROUTE_CORES) $(FLOW_HOME)
 ROUTE_SCRIPTS = flow/common.tcl flow/corners.tcl
 $(eval $(call key_rule,cts,$(ROUTE_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
+$(eval $(call key_rule,shift_hold,$(ROUTE_SCRIPTS) flow/shift_hold.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
 $(eval $(call key_rule,global_route,$(ROUTE_SCRIPTS) flow/global_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
 $(eval $(call key_rule,detail_route,$(ROUTE_SCRIPTS) flow/detail_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
 $(eval $(call key_rule,eco,$(ROUTE_SCRIPTS) flow/eco.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
@@ -108,7 +109,9 @@ detail_place: $(BUILD)/detail_place.odb
 # With SKIP_CHAIN=1 the clock tree starts from the placed database as it is.
 $(BUILD)/cts.odb: $(if $(SKIP_CHAIN),,$(BUILD)/detail_place.odb) $(BUILD)/cts.key
 	$(call ROUTE_RUN,cts)
-$(BUILD)/global_route.odb: $(BUILD)/cts.odb $(BUILD)/global_route.key
+$(BUILD)/shift_hold.odb: $(BUILD)/cts.odb $(BUILD)/shift_hold.key
+	$(call ROUTE_RUN,shift_hold)
+$(BUILD)/global_route.odb: $(BUILD)/shift_hold.odb $(BUILD)/global_route.key
 	$(call ROUTE_RUN,global_route)
 $(BUILD)/detail_route.odb: $(BUILD)/global_route.odb $(BUILD)/detail_route.key
 	$(call ROUTE_RUN,detail_route)
@@ -128,8 +131,9 @@ handoff: $(if $(SKIP_CHAIN),,$(BUILD)/6_final.odb)
 	CORNER=fast FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/handoff.tcl > $(BUILD)/logs/handoff_fast.log 2>&1 || { tail -20 $(BUILD)/logs/handoff_fast.log; exit 1; }
 	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/handoff/
 
-.PHONY: cts global_route detail_route eco final
+.PHONY: cts shift_hold global_route detail_route eco final
 cts: $(BUILD)/cts.odb
+shift_hold: $(BUILD)/shift_hold.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/eco.odb

@@ -1,6 +1,6 @@
 # Global routing, then repair on routed parasitics at SS and FF
 source [file join [file dirname [info script]] corners.tcl]
-load_corners cts
+load_corners shift_hold
 read_built_constraints
 set_parasitics
 restrict_cells
