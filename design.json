@@ -74,7 +74,8 @@
       "+test=mbist",
       "+test=scan_test",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=parity"
     ]
   },
   "spec": [

@@ -353,6 +353,8 @@ package reference_model_pkg;
     int binvs;
     int fills_dropped;
     int evictions_missed;
+    int tag_parity_errors;
+    int pointer_parity_errors;
     int results_total;
     int results_by_outcome [4];
     logic last_result_binv;
@@ -406,6 +408,8 @@ package reference_model_pkg;
       binvs = 0;
       fills_dropped = 0;
       evictions_missed = 0;
+      tag_parity_errors = 0;
+      pointer_parity_errors = 0;
       results_total = 0;
       for (int k = 0; k < 4; k++) results_by_outcome[k] = 0;
     endfunction
@@ -423,6 +427,26 @@ package reference_model_pkg;
       for (int s = 0; s < 1024; s++) begin
         for (int w = 0; w < 8; w++) way_valid[s][w] = 0;
       end
+    endfunction
+
+    // Parity errors planted by the bench while the check is enabled. A tag way that fails is taken as
+    // invalid until a fill rewrites it, and the fill sets only the back-pointers that it names, so the
+    // line drops both here. The bench counts the lookups that see the bad word.
+    function void tag_parity_lost(line_t line);
+      line_state state = get(line);
+      line_state before_state = state.copy();
+      state.resident = 0;
+      state.state = ST_INVALID;
+      state.present = 0;
+      state.synonym[0] = 0;
+      state.synonym[1] = 0;
+      track_way(before_state, state);
+    endfunction
+
+    function void pointer_parity_lost(line_t line, logic l1);
+      line_state state = get(line);
+      state.present[l1] = 0;
+      state.synonym[l1] = 0;
     endfunction
 
     function line_state get(line_t line);

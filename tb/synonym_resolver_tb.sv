@@ -988,12 +988,17 @@ module synonym_resolver_tb;
     ahb_expect(REG_PROBES, model.probes_looked_up);
     ahb_expect(REG_MISSES, model.misses);
     ahb_expect(REG_BACKINVS, model.binvs);
-    ahb_expect(REG_ERRORS, {saturated(model.evictions_missed), 8'd0, 8'd0, saturated(model.fills_dropped)});
+    ahb_expect(REG_ERRORS, errors_expected());
     ahb_expect(REG_STATUS, 32'h0000_0001, 32'h0000_FF03);
   endtask
 
   function automatic logic [7:0] saturated(int count);
     return count > 255 ? 8'd255 : 8'(count);
+  endfunction
+
+  function automatic logic [31:0] errors_expected();
+    return {saturated(model.evictions_missed), saturated(model.pointer_parity_errors),
+            saturated(model.tag_parity_errors), saturated(model.fills_dropped)};
   endfunction
 
   // working set
@@ -1795,7 +1800,7 @@ module synonym_resolver_tb;
     repeat (4) @(negedge hclk);
     ahb_expect(REG_REQUESTS, before_requests);
     ahb_expect(REG_CONFIG, CONFIG_DEFAULT);
-    ahb_expect(REG_ERRORS, {saturated(model.evictions_missed), 8'd0, 8'd0, saturated(model.fills_dropped)});
+    ahb_expect(REG_ERRORS, errors_expected());
     ahb_expect(REG_STATUS, 32'h0000_0001, 32'h0000_FF03);
   endtask
 
@@ -1902,6 +1907,121 @@ module synonym_resolver_tb;
     wait_quiet("after core reset in BIST");
     bist_eviction_offsets();
     check_counters("mbist");
+  endtask
+
+  // one bit of a stored word inverted in the macro model whose instance name holds the given key
+  task automatic plant_error(string macro, int word, int bit_index);
+    int flips = sram_backdoor_pkg::flips;
+
+    // queued writes drain into the macros on idle cycles, so let them land before the flip
+    wait_cycles(20);
+    sram_backdoor_pkg::macro = macro;
+    sram_backdoor_pkg::word = word;
+    sram_backdoor_pkg::bit_index = bit_index;
+    sram_backdoor_pkg::requests++;
+    wait_cycles(2);
+    if (sram_backdoor_pkg::flips != flips + 1)
+      fail($sformatf("bit flip in %s took %0d macro models, expected one", macro, sram_backdoor_pkg::flips - flips));
+  endtask
+
+  task automatic set_parity_check(logic enable);
+    ahb_write(REG_CONFIG, enable ? CONFIG_DEFAULT : CONFIG_DEFAULT & ~32'h100);
+
+    // the register crossing states no latency, so give it well over a round trip
+    wait_cycles(50);
+  endtask
+
+  task automatic expect_outcome(line_t line, logic [1:0] outcome, string where);
+    if (!last_outcome.exists(line) || last_outcome[line] != outcome)
+      fail($sformatf("%s: outcome %0d for %h, expected %0d", where,
+                     last_outcome.exists(line) ? int'(last_outcome[line]) : -1, line, outcome));
+  endtask
+
+  // Tag and back-pointer parity errors in bank 3, with the check enabled and with it clear. The flips
+  // hit a parity bit, so the tag and state still match the line and only the check can turn the hit away.
+  task automatic run_parity();
+    line_t line;
+
+    auto_fill = 0;
+    ahb_expect(REG_ERRORS, 32'h0);
+
+    // check clear: a tag way with bad parity still hits and nothing is counted
+    line = make_line(3, 70, 28'hA50_0001);
+    send_request(line, 0, OP_READ, 2'd1);
+    wait_quiet("parity: miss, check clear");
+    send_fill(line, ST_EXCLUSIVE, 1);
+    wait_quiet("parity: fill of way 1");
+    set_parity_check(0);
+    plant_error("bank3_tag_a", 70, 32 * 1 + 31);
+    send_request(line, 1, OP_FETCH, 2'd2);
+    wait_quiet("parity: fetch, check clear");
+    expect_outcome(line, OUT_HIT, "fetch of a bad tag way, check clear");
+    ahb_expect(REG_ERRORS, errors_expected());
+    send_probe(line, SNP_PROBE_INV);
+    wait_quiet("parity: probe, check clear");
+    set_parity_check(1);
+
+    // check set: the bad way misses for a request and a probe, each lookup counts it, and a fill
+    // into the same way repairs it
+    line = make_line(3, 71, 28'hA50_0002);
+    send_request(line, 0, OP_READ, 2'd1);
+    wait_quiet("parity: miss");
+    send_fill(line, ST_EXCLUSIVE, 6);
+    wait_quiet("parity: fill of way 6");
+    send_request(line, 1, OP_FETCH, 2'd2);
+    wait_quiet("parity: fetch hit");
+    plant_error("bank3_tag_b", 71, 32 * 2 + 31);
+    model.tag_parity_lost(line);
+    send_request(line, 1, OP_READ, 2'd3);
+    wait_quiet("parity: read of a bad tag way");
+    model.tag_parity_errors++;
+    expect_outcome(line, OUT_MISS, "read of a bad tag way");
+    ahb_expect(REG_ERRORS, errors_expected());
+    send_probe(line, SNP_PROBE_SHARE);
+    wait_quiet("parity: probe of a bad tag way");
+    model.tag_parity_errors++;
+    ahb_expect(REG_ERRORS, errors_expected());
+    send_fill(line, ST_SHARED, 6);
+    wait_quiet("parity: fill over the bad way");
+    send_request(line, 0, OP_READ, 2'd0);
+    wait_quiet("parity: read after the fill");
+    expect_outcome(line, OUT_HIT, "read after the fill over the bad way");
+    send_probe(line, SNP_PROBE_INV);
+    wait_quiet("parity: probe after the fill");
+    ahb_expect(REG_ERRORS, errors_expected());
+
+    // check set: an L1-D back-pointer with bad parity is not present, so a read at another synonym
+    // hits without a back-invalidate
+    line = make_line(3, 72, 28'hA50_0003);
+    send_request(line, 0, OP_READ, 2'd0);
+    wait_quiet("parity: pointer miss");
+    send_fill(line, ST_EXCLUSIVE, 3);
+    wait_quiet("parity: fill of way 3");
+    plant_error("bank3_bp_d", 72, 4 * 3 + 3);
+    model.pointer_parity_lost(line, 0);
+    send_request(line, 0, OP_READ, 2'd2);
+    wait_quiet("parity: read of a bad back-pointer");
+    model.pointer_parity_errors++;
+    expect_outcome(line, OUT_HIT, "read of a bad back-pointer");
+    ahb_expect(REG_ERRORS, errors_expected());
+    send_probe(line, SNP_PROBE_INV);
+    wait_quiet("parity: probe after the bad back-pointer");
+
+    // check clear: the same back-pointer error is taken as present
+    line = make_line(3, 73, 28'hA50_0004);
+    send_request(line, 0, OP_READ, 2'd0);
+    wait_quiet("parity: pointer miss, check clear");
+    send_fill(line, ST_EXCLUSIVE, 4);
+    wait_quiet("parity: fill of way 4");
+    set_parity_check(0);
+    plant_error("bank3_bp_d", 73, 4 * 4 + 3);
+    send_request(line, 0, OP_READ, 2'd2);
+    wait_quiet("parity: read of a bad back-pointer, check clear");
+    expect_outcome(line, OUT_HIT_BINV, "read of a bad back-pointer, check clear");
+    send_probe(line, SNP_PROBE_INV);
+    wait_quiet("parity: probe, check clear");
+    set_parity_check(1);
+    check_counters("parity");
   endtask
 
   // hclk and core_clk return to the same phase after this many core cycles
@@ -2276,6 +2396,7 @@ module synonym_resolver_tb;
       "mbist": run_mbist();
       "random": run_random();
       "scan_test": run_scan_test();
+      "parity": run_parity();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
