@@ -24,6 +24,33 @@ report_corners "global route before repair"
 # Each repair is followed by legal placement and a reroute of the nets it touched.
 repair_design
 global_route -start_incremental
+
+# Clock pin slew
+# The specification holds register clock pins to 60 ps at TT. On the first routed block one pin
+# read 62.2 ps there and 69.3 ps at SS once extracted, so every leaf driver with a pin over
+# 55 ps at SS here gets one size up, twice at most, and the router sees the larger cell.
+set ladder {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+for {set round 1} {$round <= 2} {incr round} {
+  set drivers [dict create]
+  set slow_pins 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 55.0} continue
+    incr slow_pins
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL"} { dict set drivers [[$driver getInst] getName] [$driver getInst] }
+  }
+  puts "global_route: clock slew round $round, $slow_pins register clock pins over 55 ps at SS, on [dict size $drivers] drivers"
+  dict for {name inst} $drivers {
+    set index [lsearch -exact $ladder [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $ladder] - 1} {
+      puts "global_route: $name ([[$inst getMaster] getName]) has no larger size here"
+      continue
+    }
+    replace_cell $name [lindex $ladder [expr {$index + 1}]]
+    puts "global_route: $name to [lindex $ladder [expr {$index + 1}]]"
+  }
+  if {![dict size $drivers]} break
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_design.rpt
 
