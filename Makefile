@@ -57,7 +57,7 @@ ROUTE_SCRIPTS = flow/common.tcl flow/corners.tcl
 $(eval $(call key_rule,cts,$(ROUTE_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
 $(eval $(call key_rule,shift_hold,$(ROUTE_SCRIPTS) flow/shift_hold.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
 $(eval $(call key_rule,global_route,$(ROUTE_SCRIPTS) flow/global_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
-$(eval $(call key_rule,detail_route,$(ROUTE_SCRIPTS) flow/detail_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
+$(eval $(call key_rule,detail_route,$(ROUTE_SCRIPTS) flow/detail_route.tcl flow/eco_edits.tcl flow/extract.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
 $(eval $(call key_rule,eco,$(ROUTE_SCRIPTS) flow/eco.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
 $(eval $(call key_rule,final,flow/common.tcl flow/final.tcl flow/stream.sh,$(ROUTE_SETTINGS)))
 
@@ -115,7 +115,8 @@ $(BUILD)/global_route.odb: $(BUILD)/shift_hold.odb $(BUILD)/global_route.key
 	$(call ROUTE_RUN,global_route)
 $(BUILD)/detail_route.odb: $(BUILD)/global_route.odb $(BUILD)/detail_route.key
 	$(call ROUTE_RUN,detail_route)
-# Timing ECO on the routed database, on its own extraction
+# The timing ECO runs at the end of the detailed route stage, which keeps the router's state;
+# this stage reads its database back with its own extraction.
 $(BUILD)/eco.odb: $(BUILD)/detail_route.odb $(BUILD)/eco.key
 	$(call ROUTE_RUN,eco)
 

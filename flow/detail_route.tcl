@@ -19,10 +19,11 @@ if {![design_is_routed]} { error "detail_route: unrouted nets remain" }
 save_stage detail_route
 
 # Timing on extracted parasitics
-# Each corner reads the extraction for itself, or the fast corner keeps the slow one's.
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/detail_route.spef
+# The extraction runs in a session of its own, so that this one keeps the router's patches for
+# the ECO below. Each corner reads the extraction for itself, or the fast corner keeps the slow
+# one's.
+exec env STAGE=detail_route openroad -no_init -exit -threads [thread_count] \
+  $project/flow/extract.tcl > $build/logs/detail_route_extract.log 2>@1
 read_built_constraints
 foreach scene {slow fast} {
   read_spef -corner $scene $build/detail_route.spef
@@ -36,3 +37,36 @@ foreach scene {slow fast} {
 }
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/detail_route_setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/detail_route_hold_paths.txt
+
+# Timing ECO on the routed block
+# It runs in this session because the router keeps its state here and reroutes only the nets
+# that the edits touched; a session that loads the routed database reroutes the whole block,
+# which took as long as the first route. If the edits fail or leave router markers, the routed
+# database goes on without them and the stage says so.
+set eco_status ok
+if {[catch {source $project/flow/eco_edits.tcl} message]} {
+  set eco_status "edits failed: $message"
+} elseif {$::eco_nets} {
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  set markers [drt::detailed_route_num_drvs]
+  puts "eco: $markers router markers"
+  if {$markers} {
+    set eco_status "$markers router markers"
+  } elseif {![design_is_routed]} {
+    set eco_status "unrouted nets"
+  }
+}
+set stream [open $reports/eco_status.txt w]
+puts $stream $eco_status
+close $stream
+if {$eco_status ne "ok"} {
+  puts "eco: DROPPED ($eco_status), the routed database goes on without it"
+  file copy -force $build/detail_route.odb $build/eco.odb
+  file copy -force $build/detail_route.spef $build/eco.spef
+} else {
+  global_connect
+  check_supplies
+  save_stage eco
+  exec env STAGE=eco openroad -no_init -exit -threads [thread_count] \
+    $project/flow/extract.tcl > $build/logs/eco_extract.log 2>@1
+}

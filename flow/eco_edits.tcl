@@ -1,0 +1,219 @@
+# Timing ECO edits on the routed block, sourced by the detailed route stage
+# Timing comes from the detailed route's own extraction at SS and FF. The edits are few and
+# chosen from the paths themselves, not by the resizer, whose estimates on a routed database
+# stop with RSZ-0074 or EST-0104 here:
+# - clock pins over the slew limit: their leaf driver one size up;
+# - setup misses at SS: RVT cells on the failing paths swapped for their LVT twins, which have
+#   the same outline and pins, so no wire moves;
+# - hold misses at SS or FF: one RVT buffer in front of the endpoint, and more in later rounds.
+# Resized and new cells are legalized around the unchanged ones, which stay where they are. The
+# wires of every net on them are taken up, and ::eco_nets gives their count for the router.
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Layers and capacity as in the global route stage
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+
+# Each cell's place, master and nets before the repair
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    lappend pins [[$iterm getMTerm] getName] [$net getName]
+  }
+  return [list [$inst getLocation] [[$inst getMaster] getName] $pins]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+
+proc swap_master {inst name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { error "eco: no master $name" }
+  puts "eco: [$inst getName] [[$inst getMaster] getName] to $name"
+  $inst swapMaster $master
+}
+
+proc ps {seconds} { return [sta::time_sta_ui $seconds] }
+
+global_route -start_incremental
+
+# Clock pin slew
+# The specification holds register clock pins to 60 ps at the typical corner. The worst pin of
+# the first routed block (fae49f7) read 62.2 ps there and 69.3 ps at SS, a ratio of 0.90, since
+# its slew came mostly from the leaf wire. Every pin over 60 ps at SS gets a stronger driver on
+# its net, one size a round, up to BUFx24.
+set ladder {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+for {set round 1} {$round <= 2} {incr round} {
+  set drivers [dict create]
+  set slow_pins 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 60.0} continue
+    incr slow_pins
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL"} { dict set drivers [[$driver getInst] getName] [$driver getInst] }
+  }
+  puts "eco: slew round $round, $slow_pins register clock pins over 60 ps at SS, on [dict size $drivers] drivers"
+  dict for {name inst} $drivers {
+    set index [lsearch -exact $ladder [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $ladder] - 1} {
+      puts "eco: $name ([[$inst getMaster] getName]) has no larger size here"
+      continue
+    }
+    swap_master $inst [lindex $ladder [expr {$index + 1}]]
+  }
+  if {![dict size $drivers]} break
+}
+
+# Setup at SS
+# Each round takes the failing endpoints' worst paths and swaps every RVT cell on them that has
+# an LVT twin.
+set setup_margin 2.0
+for {set round 1} {$round <= 6} {incr round} {
+  set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin]
+  set swaps [dict create]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {[sta::is_clock $pin] || [$pin is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} continue
+      set name [[$inst getMaster] getName]
+      if {![string match *_ASAP7_75t_R $name]} continue
+      dict set swaps [$inst getName] [list $inst [string map {_ASAP7_75t_R _ASAP7_75t_L} $name]]
+    }
+  }
+  puts "eco: setup round $round, [llength $ends] endpoints under $setup_margin ps at SS, [dict size $swaps] RVT cells on their paths"
+  if {![dict size $swaps]} break
+  dict for {name swap} $swaps {
+    swap_master {*}$swap
+  }
+}
+report_corners "eco after the setup swaps"
+
+# Hold at SS and FF
+# A buffer goes in front of each failing endpoint, beside its pin, as long as the endpoint keeps
+# 20 ps of setup slack at SS.
+set hold_margin 3.0
+set hold_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set added 0
+proc add_hold_buffer {iterm index} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set name eco_hold_$index
+  set inst [odb::dbInst_create $block $::hold_buffer $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  $iterm connect $out
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  set box [$iterm getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+}
+for {set round 1} {$round <= 4} {incr round} {
+  set pins [dict create]
+  foreach scene {slow fast} {
+    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin] {
+      set pin [$end pin]
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  puts "eco: hold round $round, [dict size $pins] endpoints under $hold_margin ps at SS or FF"
+  if {![dict size $pins]} break
+  set inserted 0
+  dict for {name pin} $pins {
+    set setup [lindex [find_timing_paths -path_delay max -scenes slow -to $pin -endpoint_path_count 1] 0]
+    if {$setup ne "" && [ps [$setup slack]] < 20.0} {
+      puts [format "eco: %s keeps its hold miss, setup slack %.1f ps" $name [ps [$setup slack]]]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      puts "eco: $name is a port and keeps its hold miss"
+      continue
+    }
+    add_hold_buffer $iterm $added
+    incr added
+    incr inserted
+  }
+  if {!$inserted} break
+}
+puts "eco: $added hold buffers"
+global_connect
+
+# New and resized cells are legalized around the unchanged ones.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Cells that are new, moved, resized to another outline or connected anew, and the cells
+# removed. A swap between thresholds keeps outline and pins, so its nets keep their wires.
+proc outline {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [list [$master getWidth] [$master getHeight] [string map {_ASAP7_75t_L {} _ASAP7_75t_R {}} $name]]
+}
+set touched 0
+set nets [dict create]
+proc take_nets {names} {
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} { dict set ::nets $name $net }
+  }
+}
+# A cell that kept its place and outline but has a pin on another net (a buffer put in front
+# of it) gives only the nets of that pin, before and after.
+set after [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [cell_state $inst]
+  dict set after $name 1
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] location master pins
+    if {$location eq [lindex $state 0] && [outline $master] eq [outline [lindex $state 1]]} {
+      if {$pins eq [lindex $state 2]} continue
+      set now [lindex $state 2]
+      dict for {pin net} $pins {
+        if {![dict exists $now $pin] || [dict get $now $pin] ne $net} { take_nets [list $net] }
+      }
+      dict for {pin net} $now {
+        if {![dict exists $pins $pin] || [dict get $pins $pin] ne $net} { take_nets [list $net] }
+      }
+      incr touched
+      continue
+    }
+    take_nets [dict values $pins]
+  }
+  incr touched
+  take_nets [dict values [lindex $state 2]]
+}
+set removed 0
+dict for {name state} $before {
+  if {[dict exists $after $name]} continue
+  incr removed
+  take_nets [dict values [lindex $state 2]]
+}
+puts "eco: $touched cells new, moved, resized or connected anew, $removed removed, [dict size $nets] nets to route again"
+
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_connect
+set ::eco_nets [dict size $nets]

@@ -144,8 +144,9 @@ floorplan check, the scan, clock gate and SLVT checks on the placed database,
 and `signoff run --early` on it.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS
-(`make final`; its stage `make eco` is a scripted timing ECO on the routed
-database, `flow/eco.tcl`), the hand-off views (`make handoff`: GDS, abstract LEF, Liberty
+(`make final`; the detailed route stage ends with a scripted timing ECO on
+the routed database, `flow/eco_edits.tcl`, and `make eco` reads its result
+back), the hand-off views (`make handoff`: GDS, abstract LEF, Liberty
 at SS and FF, netlist, SPEF, SDC under `build/flow/handoff/`), the full
 `signoff run` in all three modes, the own checks (`make own-checks`: SLVT
 share, clock gates, clock tree skew and insertion delay, scan chains), the
