@@ -172,6 +172,36 @@ its utilization of the core.
      - 0 (router and deck)
      - 11,755 um2 of cells without fill and taps, 57.9% with macros
      - `signoff_first.rst`_
+   * - clock tree with the hclk chain, placement of fae49f7, commit 8cb3e44
+     - 61,865 logic cells
+     - clock tree
+     - -9.1 / not run / not run
+     - -22.0
+     - +12.6 SS, +5.5 FF; shift -65.1 SS, -28.7 FF
+     -
+     -
+     -
+     - `hclk_balance_and_eco.rst`_
+   * - shift hold stage on that clock tree, commit 42b94b9
+     - 61,865 logic cells
+     - shift hold repair
+     -
+     -
+     - shift +10.1 SS, +10.2 FF
+     -
+     -
+     -
+     - `hclk_balance_and_eco.rst`_
+   * - ECO as a stage of its own, routed block of fae49f7
+     - 61,865 logic cells
+     - ECO detailed route, stopped after three passes
+     - +2.7 before rerouting
+     - 0.0 before rerouting
+     - +14.5 SS, +3.1 FF before rerouting
+     -
+     - 1,158, 505, 466 router markers
+     -
+     - `hclk_balance_and_eco.rst`_
 
 .. _synth_tracker_entries.rst: synth_tracker_entries.rst
 .. _select_buffer.rst: select_buffer.rst
@@ -185,3 +215,4 @@ its utilization of the core.
 .. _route.rst: route.rst
 .. _scan_and_gates.rst: scan_and_gates.rst
 .. _signoff_first.rst: signoff_first.rst
+.. _hclk_balance_and_eco.rst: hclk_balance_and_eco.rst
