@@ -10,6 +10,10 @@ package sram_backdoor_pkg;
   int word = 0;
   int bit_index = 0;
 
+  function automatic void count_flip();
+    flips = flips + 1;
+  endfunction
+
   function automatic bit names(string path, string key);
     if (key.len() == 0) return 0;
     for (int k = 0; k + key.len() <= path.len(); k++)
@@ -43,6 +47,7 @@ module fakeram7_256x32
    reg    [BITS-1:0]        mem [0:WORD_DEPTH-1];
    reg                      idle;
    int                      flips_seen = 0;
+   import sram_backdoor_pkg::count_flip;
 
    // The first idle cycle inverts the last read word and later ones hold it, so the output
    // never shows the stored word again until the next enabled cycle.
@@ -64,7 +69,7 @@ module fakeram7_256x32
          if (sram_backdoor_pkg::names($sformatf("%m"), sram_backdoor_pkg::macro)) begin
             mem[sram_backdoor_pkg::word][sram_backdoor_pkg::bit_index] <=
                ~mem[sram_backdoor_pkg::word][sram_backdoor_pkg::bit_index];
-            sram_backdoor_pkg::flips++;
+            count_flip();
          end
       end
    end
