@@ -1937,8 +1937,32 @@ module synonym_resolver_tb;
                      last_outcome.exists(line) ? int'(last_outcome[line]) : -1, line, outcome));
   endtask
 
-  // Tag and back-pointer parity errors in bank 3, with the check enabled and with it clear. The flips
-  // hit a parity bit, so the tag and state still match the line and only the check can turn the hit away.
+  // A tag parity error in one way with the check set. The lookup must miss and count it, and the fill
+  // of its miss rewrites the word.
+  task automatic tag_parity_way(int bank, int way, int set, logic [27:0] tag);
+    line_t line = make_line(bank, set, tag);
+    string place = $sformatf("way %0d of bank %0d", way, bank);
+
+    send_request(line, 0, OP_READ, 2'd0);
+    wait_quiet({"parity: miss before ", place});
+    send_fill(line, ST_EXCLUSIVE, way);
+    wait_quiet({"parity: fill of ", place});
+
+    plant_error($sformatf("bank%0d_tag_%s", bank, way < 4 ? "a" : "b"), set, 32 * (way % 4) + 31);
+    model.tag_parity_lost(line);
+    send_request(line, 1, OP_FETCH, 2'd1);
+    wait_quiet({"parity: fetch of a bad tag in ", place});
+    model.tag_parity_errors++;
+    expect_outcome(line, OUT_MISS, {"fetch of a bad tag in ", place});
+    ahb_expect(REG_ERRORS, errors_expected());
+
+    send_fill(line, ST_SHARED, way);
+    wait_quiet({"parity: fill over the bad tag in ", place});
+  endtask
+
+  // Tag and back-pointer parity errors, in bank 3 and in one tag way of each other bank, with the check
+  // enabled and with it clear. The flips hit a parity bit, so the tag and state still match the line and
+  // only the check can turn the hit away.
   task automatic run_parity();
     line_t line;
 
@@ -1989,6 +2013,13 @@ module synonym_resolver_tb;
     send_probe(line, SNP_PROBE_INV);
     wait_quiet("parity: probe after the fill");
     ahb_expect(REG_ERRORS, errors_expected());
+
+    // check set: every way of bank 3, then one way in each other bank
+    for (int way = 0; way < 8; way++)
+      tag_parity_way(3, way, 80 + way, 28'hA51_0000 + 28'(way));
+    tag_parity_way(0, 5, 80, 28'hA52_0000);
+    tag_parity_way(1, 2, 80, 28'hA52_0001);
+    tag_parity_way(2, 7, 80, 28'hA52_0002);
 
     // check set: an L1-D back-pointer with bad parity is not present, so a read at another synonym
     // hits without a back-invalidate
