@@ -2,6 +2,21 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage eco
 
+# Nets named like a cell
+# A Verilog netlist cannot hold a wire and an instance of one name, and the clock tree stage
+# names each hclk delay buffer and the net it drives alike. Such nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new_name ${name}_net
+  while {[$block findNet $new_name] ne "NULL"} { append new_name _1 }
+  $net rename $new_name
+  incr renamed
+}
+puts "final: $renamed nets renamed apart from cells of the same name"
+
 # Filler and decap in every free site
 # Decap goes first, so that it takes the larger gaps.
 set fill_cells {}
