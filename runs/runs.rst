@@ -202,6 +202,16 @@ its utilization of the core.
      - 1,158, 505, 466 router markers
      -
      - `hclk_balance_and_eco.rst`_
+   * - release run, make signoff from a clean checkout
+     - 61,865 logic cells
+     - GDS, full sign-off run
+     - +1.9 / +1.9 / +4,729 (sign-off, SS)
+     - 0.0 (extracted, flow)
+     - +1.9 FF in func, -59.0 SS in shift (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 11,752 um2 of cells without fill and taps, 58% with macros
+     - `signoff_release.rst`_
 
 .. _synth_tracker_entries.rst: synth_tracker_entries.rst
 .. _select_buffer.rst: select_buffer.rst
@@ -216,3 +226,4 @@ its utilization of the core.
 .. _scan_and_gates.rst: scan_and_gates.rst
 .. _signoff_first.rst: signoff_first.rst
 .. _hclk_balance_and_eco.rst: hclk_balance_and_eco.rst
+.. _signoff_release.rst: signoff_release.rst

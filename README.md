@@ -18,33 +18,34 @@ lookup logic in the middle band and centre columns.
 
 ## Status
 
-The block is **not signed off**. It has been taken from RTL to GDS at full
-size, and one full `signoff run` in all three modes (func, mbist, shift) on
-that GDS ended with 26 checks passed and two failed, slack and clocks, whose
-misses stand in `signoff/pending` with their figures:
+The block is **not signed off**. One `make signoff` from a clean checkout
+(run record *Release run: make signoff from a clean checkout*,
+`runs/signoff_release.rst`) took it from RTL to GDS at full size and ran the
+full `signoff run` in all three modes (func, mbist, shift). Every check passed
+but slack, and clocks, which failed only because its pending row had nothing
+left to cover. The one miss stands in `signoff/pending` with its figure:
 
-- setup at SS misses by 5.0 ps on seven endpoints in func and mbist;
-- hold at FF misses by 8.6 ps on three data inputs of one back-pointer macro;
-- in shift, hold misses by up to 251 ps on 12 to 16 paths from `hclk` to
-  `core_clk` registers, and output hold by up to 184 ps on 34 `ahb_hrdata`
-  pins, because one tester clock drives both trees and the `hclk` tree is
-  about 360 ps shorter than the `core_clk` tree;
-- one register clock pin has a slew of 62.2 ps at TT, over 60 ps.
+- in shift, hold misses by up to 59.0 ps at SS (23 endpoints), 40.9 ps at TT
+  and 21.1 ps at FF, from `scan_in[4]`, `hresetn`, `ahb_haddr[5]` and the
+  register crossing's response word into `hclk` flops. In the sign-off's
+  timing the `hclk` registers arrive 51 ps after the `core_clk` mean at SS
+  (439.7 against 388.3 ps) and 4.5 ps after it at FF, because the clock tree
+  stage balanced the trees on its placement estimate, and the shift hold
+  stage's 10 ps margin did not cover that.
 
-Bench, coverage, mutants, gate-level simulation of the synthesized and the
-final netlist, equivalence, the RTL comparison, structure, crossings,
-placement, macros, grid, routing, power, IR drop, DRC, LVS, corners,
-parasitics, electrical, SDC, constraints and exceptions pass. The own checks
-(SLVT share, clock gates, clock tree budget, scan chains), the scan shift
-simulation through all eight chains of the final netlist and the four-state
-reset check pass.
+Setup at SS is met by 1.9 ps in func and mbist, and hold at FF by 1.9 ps,
+after the scripted ECO on the routed database. The shift-mode output hold and
+the `hclk` to `core_clk` hold misses of the first run are gone, now that the
+`hclk` tree gets the `core_clk` insertion delay, and so is the clock pin
+slew.
 
-All layout and sign-off figures below come from commit `fae49f7` built stage
-by stage with `make` in one work tree and signed off at commit `3821368`
-(run record *First routed block and full sign-off run*, `runs/signoff_first.rst`).
-That build was not one `make signoff` from a clean checkout, which has not
-been run yet. Figures that rest on the SRAMs' typical-only timing view or on
-their stated power are estimates.
+That run resumed twice in its one clone, and the scripts changed between
+stages; the record lists which commit ran each stage. The scripts that built
+every stage are those of commit `a9be5fa`, with the Makefile of `f6817d5`,
+whose stage keys differ only for the detailed route stage. A single
+invocation of `make signoff` at one commit has not been run. Figures that
+rest on the SRAMs' typical-only timing view or on their stated power are
+estimates.
 
 ## RTL freeze
 
@@ -63,23 +64,23 @@ later* (LF-1 to LF-3).
 | request latency, west pins to east pins | at most 5 cycles | 4 (5 when the hit sends a back-invalidate) | bench `test=latency` |
 | snoop latency, east pins to west pins | at most 5 cycles | 4 | bench `test=latency` |
 | March C- on 16 macros through AHB-Lite | at most 6,000 cycles | 2,591 | bench `test=mbist` |
-| core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | func and mbist -5.0 ps (7 endpoints) | sign-off slack |
+| core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | +1.9 ps in func and mbist | sign-off slack |
 | fabric clock 400 MHz | slack at least 0 | met in func and mbist | sign-off slack |
-| scan shift 100 MHz, setup | slack at least 0 | +4,860 ps at SS | sign-off slack |
-| hold at SS and FF, func and mbist | slack at least 0 | +14.5 ps SS, -8.6 ps FF (3 endpoints, func) | sign-off slack |
-| hold in shift | slack at least 0 | -251 ps SS, -172 ps FF (hclk to core_clk paths), output hold -184 ps | sign-off slack |
-| starting utilization | 53% | 53.0%; 57.9% routed | floorplan check, sign-off placement |
+| scan shift 100 MHz, setup | slack at least 0 | +4,729 ps at SS | sign-off slack |
+| hold at SS and FF, func and mbist | slack at least 0 | +14.7 ps SS, +1.9 ps FF | sign-off slack |
+| hold in shift | slack at least 0 | -59.0 ps SS (23 endpoints), -40.9 ps TT, -21.1 ps FF; output hold met | sign-off slack |
+| starting utilization | 53% | 53.0%; 58% routed | floorplan check, flow design area after the ECO |
 | outline height over width | 1.5 | 1.4995 (175.0 x 262.4 um die) | floorplan check |
 | pin edges: L1 west, mesh stop east, AHB-Lite, clocks, test north | as stated | met | floorplan check |
-| SLVT share | at most 25% of cells | 0 of 77,060 | `make check-slvt` |
+| SLVT share | at most 25% of cells | 0 of 76,999 | `make check-slvt` |
 | size | about 48,000 cells (ceiling 96,000) | 61,865 logic cells | sign-off size |
-| static IR drop per rail | at most 3% | 0.50% VDD, 0.52% VSS at 93.7 mW, fed at every block pin | sign-off ir |
+| static IR drop per rail | at most 3% | 0.52% VDD, 0.54% VSS at 93.7 mW, fed at every block pin | sign-off ir |
 | signal layers | M1 to M7 | M2 to M7, no router marker, DRC and LVS clean | sign-off routing, drc, lvs |
 | full scan, eight chains within 10% | as stated | 8 chains of 1,511 and 1,512 flops, one lockup latch; shift simulation passes | `make check-scan`, `make scan-shift` |
 | clock gating on the tracker and queues | present | 83 ICGs, every tracker entry and queue | `make check-gates` |
-| clock tree budget of the plan | skew 117.6 ps, insertion 588 ps | `core_clk` 88.5 ps and 438.3 ps at SS | `make check-tree` |
+| clock tree budget of the plan | skew 117.6 ps, insertion 588 ps | `core_clk` 93.1 ps and 440.2 ps, `hclk` 4.0 ps and 449.8 ps at SS | `make check-tree` |
 | coverage of lines and branches | at least 90% | 99.76% and 99.69% | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | sign-off mutants |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 14 of 20 | sign-off mutants |
 
 The size is over the plan. Sixteen tracker entries is the smallest that the
 specification allows, and the bank pipelines with their word-wide write
@@ -88,32 +89,40 @@ queues and forwarding are larger than the plan estimated. The run record
 
 ## What is open
 
-- The timing misses above (`signoff/pending`). The func and mbist misses of
-  5.0 ps setup and 8.6 ps hold are for a timing ECO on the routed database,
-  as a scripted stage of the flow, which has not been written and run yet.
-  The shift misses need the `hclk` tree to get the insertion delay of the
-  `core_clk` tree in the clock tree stage. The clock pin slew needs a look at
-  that leaf.
-- One `make signoff` from a clean checkout has not been run: the figures come
-  from the stage-by-stage build described above.
+- Hold in shift (`signoff/pending`): the `hclk` chain has to be balanced on
+  extracted timing, or to a shorter target at SS, and the run from the clock
+  tree stage on has to be made again.
+- One `make signoff` in a single invocation at one commit. The release run
+  resumed twice and took script changes between stages, as its record says.
 - IR drop is fed at every block pin of the grid, since the chip's bumps are
   not known here, so 0.5% is a lower bound.
-- Mutants pass their bars (28 of 30, and 14 of 20 in control logic, two
-  proved equivalent, in `signoff run --only bench,coverage,mutants` at the
-  landing commit). Survivors without a test that catches them: the
-  collars' BIST write-enable register stuck at 1 (the memory models return
-  the old word on a write of the same value), the parity check of the RD hit
-  (no input can plant bad parity), the BIST controller's drain condition and
-  element logic (registers overwritten before use), the register crossing's
-  quiet constant (the specification gives no wait count), and the collar
-  bypass clock gate's enable (the test enable holds the gate open). A
-  write-queue age-matrix survivor of the full run now has a case in
-  `test=ordering`, which the mutant run catches; that case depends on the
-  queue's drain threshold of 5.
+- The ECO's detailed route takes every net up again, even in the session
+  that routed the block (42 minutes for 109 nets), and two register clock
+  pins stay over 60 ps at SS on drivers that are already `BUFx24`; they met
+  the 60 ps limit at TT in the sign-off run.
+- Mutants pass their bars (29 of 30, and 14 of 20 in control logic, exactly
+  the bar, two proved equivalent) in the release run's sign-off. Survivors
+  without a test that catches them: the collars' BIST write-enable register
+  stuck at 1 (the memory models return the old word on a write of the same
+  value), the BIST controller's drain condition and element logic
+  (registers overwritten before use), the register crossing's quiet
+  constant (the specification gives no wait count), and the collar bypass
+  clock gate's enable (the test enable holds the gate open). The RD-hit
+  parity survivor of the landing check is now caught by the bench run
+  `test=parity`, which plants tag and back-pointer parity errors through a
+  bench-only bit flip in the SRAM models, in every way of bank 3 and one way
+  of each other bank.
 - A request stream that sends six requests in a row to one bank fills its
   write queue to the drain threshold and can hold `l1_req_ready` low for a
   cycle, so the one-lookup-a-cycle figure holds for the bench's streams, not
   for every stream.
+- After a tag parity miss and the refill, the L1 that held the line under
+  its old synonym is no longer tracked, so a later access from it at another
+  synonym can leave two synonym copies in one L1. This follows from the
+  interface's rule that a way with bad parity is taken as invalid, and the
+  specification says nothing more. The RTL counts at most one tag and one
+  back-pointer parity error a lookup, and with the check clear it counts
+  none and still rewrites a bad tag word on a request hit.
 - The specification's planned size of 48,000 cells is exceeded (see above).
 
 ## Layout
@@ -151,8 +160,10 @@ at SS and FF, netlist, SPEF, SDC under `build/flow/handoff/`), the full
 `signoff run` in all three modes, the own checks (`make own-checks`: SLVT
 share, clock gates, clock tree skew and insertion delay, scan chains), the
 scan shift simulation of the final netlist (`make scan-shift`) and the
-four-state reset check. From the stage times of the run above it should take
-three to four hours on 8 threads; it runs outside CI.
+four-state reset check. In the release run the flow took about 3 hours 50
+minutes on 6 and 8 threads (80 minutes of it detailed routing and 42 the
+ECO's reroute, at a peak of 36 GB), and the sign-off run 32 minutes on 8; it
+runs outside CI.
 
 Each own check has been seen to fail on a planted fault: `make check-bad`
 (a database with 30% SLVT cells, a queue off its clock gate, twelve buffers in
