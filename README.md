@@ -22,8 +22,12 @@ The block is **not signed off**. One `make signoff` from a clean checkout
 (run record *Release run: make signoff from a clean checkout*,
 `runs/signoff_release.rst`) took it from RTL to GDS at full size and ran the
 full `signoff run` in all three modes (func, mbist, shift). Every check passed
-but slack, and clocks, which failed only because its pending row had nothing
-left to cover. The one miss stands in `signoff/pending` with its figure:
+but slack; clocks, which failed only because its pending row had nothing left
+to cover; and record, which compared with the first run's figures, renewed
+since with `--record`. The own checks (SLVT share, clock gates, clock tree
+budget, scan chains), the scan shift simulation through all eight chains of
+the final netlist and the four-state reset check passed in the same run. The
+one miss stands in `signoff/pending` with its figure:
 
 - in shift, hold misses by up to 59.0 ps at SS (23 endpoints), 40.9 ps at TT
   and 21.1 ps at FF, from `scan_in[4]`, `hresetn`, `ahb_haddr[5]` and the
@@ -153,9 +157,10 @@ floorplan check, the scan, clock gate and SLVT checks on the placed database,
 and `signoff run --early` on it.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS
-(`make final`; the detailed route stage ends with a scripted timing ECO on
-the routed database, `flow/eco_edits.tcl`, and `make eco` reads its result
-back), the hand-off views (`make handoff`: GDS, abstract LEF, Liberty
+(`make final`; after the clock tree, `make shift_hold` repairs hold on the
+shift constraints, and the detailed route stage ends with a scripted timing
+ECO on the routed database, `flow/eco_edits.tcl`, whose result `make eco`
+reads back), the hand-off views (`make handoff`: GDS, abstract LEF, Liberty
 at SS and FF, netlist, SPEF, SDC under `build/flow/handoff/`), the full
 `signoff run` in all three modes, the own checks (`make own-checks`: SLVT
 share, clock gates, clock tree skew and insertion delay, scan chains), the
