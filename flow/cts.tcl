@@ -103,9 +103,18 @@ estimate_parasitics -placement
 # hclk registers and the rest of the block see the difference of the two trees as skew: about
 # 360 ps at SS with a stock hclk tree, which the shift mode missed as hold on the crossing
 # paths and the AHB read data. A chain of LVT buffers at the hclk port brings the hclk
-# registers' mean arrival at SS to within half a buffer of core_clk's. In func
+# registers' mean arrival at SS to within half a buffer of a target 40 ps before core_clk's
+# mean in this stage's estimate. In the first release run (run record 'Release run',
+# section on the shift hold misses), the sign-off's extraction put the core_clk mean 36.2 ps
+# before this stage's estimate at SS (18.6 ps at FF) and the hclk mean 7.6 ps after it (4.1 at
+# FF): the chain, balanced to the estimate, left hclk 51.4 ps late at SS and 4.5 ps late at FF.
+# A BUFx2 of the chain adds about 19.5 ps at SS and 10.5 ps at FF, so the two trees cannot meet
+# at both corners; two buffers fewer leave hclk about 12 ps late at SS and 17 ps early at FF,
+# which the shift hold stage covers. The placement is the same up to this step at a fixed
+# thread count, so the offset carries over from that run. In func
 # and mbist the clocks are asynchronous, the crossings are bounded without clock latency and the
 # AHB budgets count from the hclk mean, so the chain moves no at-speed check.
+set hclk_target_offset 40.0
 proc add_hclk_delay {index master x y} {
   set block [ord::get_db_block]
   set port_net [$block findNet hclk]
@@ -141,10 +150,11 @@ proc balance_hclk {} {
   # the hclk tree, since a full timing update a step took minutes. All hclk registers share the
   # chain, so their mean moves with that one register. (The tree's root alone would overstate
   # the step: the chain sharpens the edge at the root, whose own delay then shrinks.)
-  set target [mean_clock_arrival core_clk slow]
+  set target [expr {[mean_clock_arrival core_clk slow] - $::hclk_target_offset}]
   set start [mean_clock_arrival hclk slow]
   set gap [expr {$target - $start}]
-  puts [format "cts: mean arrival at SS: core_clk %.1f ps, hclk %.1f ps, gap %.1f ps" $target $start $gap]
+  puts [format "cts: mean arrival at SS: core_clk %.1f ps, hclk %.1f ps, target %.1f ps, gap %.1f ps" \
+    [expr {$target + $::hclk_target_offset}] $start $target $gap]
   set roots [lmap iterm [[$block findNet hclk] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {[llength $roots] != 1} { error "cts: hclk port drives [llength $roots] pins, not one tree root" }
   set inst [[lindex $roots 0] getInst]
@@ -198,7 +208,8 @@ proc balance_hclk {} {
     set added $now
   }
   puts [format "cts: %d buffers at the hclk port add %.1f ps at SS" $count $added]
-  puts [format "cts: mean arrival at SS: core_clk %.1f ps, hclk %.1f ps" $target [mean_clock_arrival hclk slow]]
+  puts [format "cts: mean arrival at SS: core_clk %.1f ps, hclk %.1f ps" \
+    [mean_clock_arrival core_clk slow] [mean_clock_arrival hclk slow]]
   puts [format "cts: mean arrival at FF: core_clk %.1f ps, hclk %.1f ps" \
     [mean_clock_arrival core_clk fast] [mean_clock_arrival hclk fast]]
 }
