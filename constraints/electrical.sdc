@@ -14,5 +14,9 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # Neighbours at the ports
 # Every input, clocks included, is driven by a BUFx4 in the neighbouring block. An output sees
 # about 1.5 fF of gate input on the other side plus 20 um of wire at 0.17 fF/um.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off views leave the drivers out, because a timing model counts the driving cell into
+# every arc of its port (39 ps on core_clk at SS).
+if {![info exists ::handoff_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]

@@ -16,9 +16,9 @@ foreach lef $lef_files {
 read_db $build/6_final.odb
 read_spef $build/6_final.spef
 
-# The port drivers of the functional constraints give way to a plain input slew, since the
-# timing model would otherwise count the driving cell into every arc.
+# The functional constraints without the port drivers, and a plain input slew in their place
 set ::clock_tree_built 1
+set ::handoff_views 1
 read_sdc $project/constraints/func.sdc
 set_input_transition 20 [all_inputs]
 write_timing_model -library_name synonym_resolver_$corner $handoff/synonym_resolver_$corner.lib
