@@ -235,9 +235,17 @@ back-pointer I macro of bank 2, for example, reads 0x0000_0800. The flag
 records only that some read of that macro differed in at least one bit, with
 no address or bit position. The run always goes to the end, which keeps
 ``BIST_CYCLES`` the same as for a pass, and the failing macro's words need not
-be zero afterwards. The bench plants no macro fault, and this case is read
-from the RTL. It was seen once in a simulation outside the bench, with one read-data
-bit of that macro forced high.
+be zero afterwards.
+
+The bench run ``test=mbist`` checks both sides of this. During the first run
+on an idle block, every macro model compares its pins, cycle by cycle, with
+the March C- table above (enable, write enable, address, and the data of each
+write), and the run fails at the first operation that differs. Two more runs
+at the end of the case each hold one bit of one word at a fixed value in one
+macro model: bit 77 of word 0x5A stuck at 0 in ``u_bank1_tag_b`` must give
+``BIST_FAIL`` 0x0000_0020, and bit 30 of word 0xC3 stuck at 1 in
+``u_bank2_bp_i`` must give 0x0000_0800, each with ``STATUS`` reading done
+without pass and ``BIST_CYCLES`` as for a passing run.
 
 A gate-level simulation of MBIST needs the project's own macro models, which
 the sign-off configuration names. The kit's behavioural model ORs a write

@@ -1813,8 +1813,11 @@ module synonym_resolver_tb;
     line_t line_z;
     int polls;
     longint idle_run;
+    logic [15:0] idle_cycles;
 
-    // on an idle block
+    // on an idle block, with the macro pins checked against March C-
+    sram_backdoor_pkg::march_wanted = 1;
+    sram_backdoor_pkg::march_requests++;
     ahb_write(REG_BIST_CTRL, 32'h1);
     start = cycle;
     polls = 0;
@@ -1830,6 +1833,8 @@ module synonym_resolver_tb;
     ahb_read(REG_BIST_CYCLES, value);
     $display("BIST_CYCLES %0d", value[15:0]);
     if (value[15:0] < 2560 || value[15:0] > cycle - start) fail($sformatf("BIST_CYCLES %0d", value[15:0]));
+    idle_cycles = value[15:0];
+    check_march();
     model.clear_arrays();
 
     // start while a miss and a parked replay are outstanding
@@ -1906,7 +1911,57 @@ module synonym_resolver_tb;
     fill_latency = 5;
     wait_quiet("after core reset in BIST");
     bist_eviction_offsets();
+
+    // one stuck cell in a tag macro and in a back-pointer macro of another bank
+    wait_quiet("before BIST with a stuck cell");
+    bist_stuck_cell("u_bank1_tag_b.", 8'h5A, 77, 1'b0, 5, idle_cycles);
+    bist_stuck_cell("u_bank2_bp_i.", 8'hC3, 30, 1'b1, 11, idle_cycles);
+    model.clear_arrays();
     check_counters("mbist");
+  endtask
+
+  // Every macro model must have seen the whole run on its pins. A difference has already failed the
+  // run in the cycle the model saw it.
+  function automatic void check_march();
+    sram_backdoor_pkg::march_wanted = 0;
+    sram_backdoor_pkg::march_requests++;
+    if (sram_backdoor_pkg::march_mismatches == 0 && sram_backdoor_pkg::march_complete != 16)
+      fail($sformatf("March C- seen complete on the pins of %0d of 16 macros", sram_backdoor_pkg::march_complete));
+  endfunction
+
+  // BIST run with one cell of one macro reading a fixed value. Only that macro's flag may be set, and
+  // the run keeps the length of a pass. The cell is released afterwards and the March leaves every
+  // word at zero, so the rest of the run is as before.
+  task automatic bist_stuck_cell(string macro, logic [7:0] word, int bit_index, logic level, int flag,
+                                 logic [15:0] run_cycles);
+    string where = $sformatf("BIST with bit %0d of word 0x%h stuck at %0d in %s", bit_index, word, level,
+                             macro.substr(0, macro.len() - 2));
+    int planted = sram_backdoor_pkg::stuck_planted;
+    logic [31:0] value;
+    longint start;
+
+    sram_backdoor_pkg::stuck_macro = macro;
+    sram_backdoor_pkg::stuck_word = word;
+    sram_backdoor_pkg::stuck_bit = bit_index;
+    sram_backdoor_pkg::stuck_value = level;
+    sram_backdoor_pkg::stuck_requests++;
+    wait_cycles(2);
+    if (sram_backdoor_pkg::stuck_planted != planted + 1)
+      fail($sformatf("%s: the cell took %0d macro models, expected one", where,
+                     sram_backdoor_pkg::stuck_planted - planted));
+
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    start = cycle;
+    do ahb_read(REG_STATUS, value);
+    while (!value[2] && cycle - start < 8000);
+    if (value[3:0] != 4'b0101) fail($sformatf("%s: status %h, expected done without pass", where, value));
+    ahb_expect(REG_BIST_FAIL, 32'h1 << flag, 32'h0000_FFFF);
+    ahb_expect(REG_BIST_CYCLES, 32'(run_cycles), 32'h0000_FFFF);
+    $display("%s: BIST_FAIL bit %0d", where, flag);
+
+    sram_backdoor_pkg::stuck_macro = "";
+    sram_backdoor_pkg::stuck_requests++;
+    wait_cycles(2);
   endtask
 
   // one bit of a stored word inverted in the macro model whose instance name holds the given key
@@ -2315,6 +2370,13 @@ module synonym_resolver_tb;
       fail("random run produced no merged result or no hit with back-invalidate");
     check_counters("random");
   endtask
+
+  // first difference that a macro model sees against March C-
+  initial begin
+    @(posedge core_clk);
+    while (sram_backdoor_pkg::march_mismatches == 0) @(posedge core_clk);
+    fail(sram_backdoor_pkg::march_first);
+  end
 
   // watchdog
 
