@@ -119,14 +119,19 @@ The port budgets count from the mean arrival of each clock at the block's
 registers, so the chip clock tree balances that point against the registers
 of the L1s and the mesh stop. The hand-off Liberty carries the block's
 insertion delay. The ``hclk`` registers sit behind a buffer chain that gives
-them about the ``core_clk`` insertion delay, so that one tester clock on both
+them about the ``core_clk`` insertion delay, later at SS and earlier at FF,
+since a chain of small buffers scales more with the corner than the
+``core_clk`` tree does, so that one tester clock on both
 pins shifts the block as one domain; the AHB-Lite side of the chip sees that
 delay on ``hclk`` too. ``test_mode`` is static and set before the clocks start, and
 ``scan_enable`` is high only while shifting.
 
 The neighbours have these shares of the cycle at the pins, and the block's
 constraints drive each input from a ``BUFx4``-class cell and load each output
-with a few femtofarads of gate and wire.
+with a few femtofarads of gate and wire. The hand-off Liberty at SS and FF is
+written without those drivers and with a 20 ps input slew in their place,
+because a timing model counts a driving cell into every arc of its port. The
+chip timing therefore adds its own drivers.
 
 ================================  ===================  ==============  ==============
 ports                             clock                outside, max    outside, min
