@@ -451,7 +451,13 @@ write to a read-only register, or an access to a core-domain register while
 the core domain is in reset or sweeping, completes with a two-cycle ERROR
 response. Registers of the hclk domain answer with no wait state. A
 core-domain register takes several wait states while the access crosses by
-handshake.
+handshake. The crossing starts a handshake only after seven ``hclk`` cycles
+with none in flight, and that count starts at zero when the slave leaves
+reset, so that an acknowledge from before a reset of either side never
+answers a new access. After ``hresetn`` the slave first sends the ``CONFIG``
+default across, so the first core-domain access after ``hresetn`` waits for
+two such counts and that handshake before its own: in the bench's timing it
+takes at least 19 data cycles more than one on an idle crossing.
 
 .. list-table::
    :header-rows: 1

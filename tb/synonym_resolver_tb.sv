@@ -1802,6 +1802,45 @@ module synonym_resolver_tb;
     ahb_expect(REG_CONFIG, CONFIG_DEFAULT);
     ahb_expect(REG_ERRORS, errors_expected());
     ahb_expect(REG_STATUS, 32'h0000_0001, 32'h0000_FF03);
+    crossing_quiet_after_reset();
+  endtask
+
+  // The register crossing starts a handshake only after seven hclk cycles with none in flight, and
+  // its count starts at zero when the slave leaves reset (interface, AHB-Lite registers). After
+  // hresetn the slave first sends the CONFIG default across, so the first core-domain read that it
+  // takes, in the third cycle after hresetn rises, waits for two quiet counts (14 cycles) and the
+  // CONFIG handshake before its own. Reads on an idle crossing are taken at eight phases of core_clk
+  // to hclk, and the first read after reset must take at least 19 data cycles more than the
+  // shortest of them: the 14 quiet cycles and 5 for the CONFIG handshake at its shortest in the
+  // bench's timing (over 61 phases of core_clk to hclk the first read took 26 or 27 data cycles
+  // against 7 on an idle crossing, and 24 or 25 with the count starting at two after reset).
+  task automatic crossing_quiet_after_reset();
+    logic [31:0] value;
+    logic error;
+    int wait_count;
+    int idle_shortest = 1000;
+    int first_wait;
+    for (int phase = 0; phase < 8; phase++) begin
+      repeat (12 + phase) @(negedge hclk);
+      ahb_transfer(0, REG_REQUESTS, 0, 3'd2, value, error, wait_count);
+      if (error) fail("REQUESTS read on an idle crossing: ERROR");
+      if (wait_count < idle_shortest) idle_shortest = wait_count;
+    end
+    repeat (4) @(negedge hclk);
+    @(posedge hclk);
+    #(0.1);
+    hresetn = 0;
+    repeat (5) @(negedge hclk);
+    @(posedge hclk);
+    #(0.1);
+    hresetn = 1;
+    ahb_transfer(0, REG_ID, 0, 3'd2, value, error, wait_count);
+    ahb_transfer(0, REG_REQUESTS, 0, 3'd2, value, error, first_wait);
+    if (error) fail("first REQUESTS read after hresetn: ERROR");
+    $display("quiet: first read after hresetn: %0d data cycles, idle shortest %0d", first_wait, idle_shortest);
+    if (first_wait < idle_shortest + 19)
+      fail($sformatf("first core-domain read after hresetn took %0d data cycles, at least %0d expected (two quiet counts and the CONFIG handshake)",
+                     first_wait, idle_shortest + 19));
   endtask
 
   // March C- started and read through AHB-Lite, alone and under traffic and resets
