@@ -212,6 +212,16 @@ its utilization of the core.
      - 0 (router and deck)
      - 11,752 um2 of cells without fill and taps, 58% with macros
      - `signoff_release.rst`_
+   * - second release run, make signoff in one invocation
+     - 61,865 logic cells
+     - GDS, full sign-off run
+     - +2.6 / +2.6 / +4,791 (sign-off, SS)
+     - 0.0 (extracted, flow)
+     - +3.0 FF in func, +2.8 FF in shift (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 11,753 um2 of cells without fill and taps, 58% with macros
+     - `signoff_release2.rst`_
 
 .. _synth_tracker_entries.rst: synth_tracker_entries.rst
 .. _select_buffer.rst: select_buffer.rst
@@ -227,3 +237,4 @@ its utilization of the core.
 .. _signoff_first.rst: signoff_first.rst
 .. _hclk_balance_and_eco.rst: hclk_balance_and_eco.rst
 .. _signoff_release.rst: signoff_release.rst
+.. _signoff_release2.rst: signoff_release2.rst

@@ -38,7 +38,7 @@ stage on. It kept the Makefile of ``f6817d5``, because the Makefile of
 routed the block again. The scripts that ran each stage are the ones at
 ``a9be5fa``.
 
-.. image:: route.png
+.. image:: signoff_release/route.png
    :width: 400
 
 Flow

@@ -18,38 +18,36 @@ lookup logic in the middle band and centre columns.
 
 ## Status
 
-The block is **not signed off**. One `make signoff` from a clean checkout
-(run record *Release run: make signoff from a clean checkout*,
-`runs/signoff_release.rst`) took it from RTL to GDS at full size and ran the
-full `signoff run` in all three modes (func, mbist, shift). Every check passed
-but slack; clocks, which failed only because its pending row had nothing left
-to cover; and record, which compared with the first run's figures, renewed
-since with `--record`. The own checks (SLVT share, clock gates, clock tree
-budget, scan chains), the scan shift simulation through all eight chains of
-the final netlist and the four-state reset check passed in the same run. The
-one miss stands in `signoff/pending` with its figure:
+The block is **signed off**: `signoff run` ended in SIGNOFF PASS on the
+database of the second release run, with the lock compared in a run of its
+own. One invocation of `make signoff` at commit `effd0c7`, in a
+fresh clone with an empty `build/` and an empty `HOME` (run record *Second
+release run: make signoff in one invocation*, `runs/signoff_release2.rst`),
+took the block from RTL to GDS at full size in 4 hours 2 minutes and ran the
+full `signoff run` in all three modes (func, mbist, shift). Every timing,
+physical and functional check passed. The run failed only on two items of
+bookkeeping left by the first release run: the pending row for hold in
+shift, which is now met at every corner (+5.1 ps at SS, +2.8 ps at FF), and
+the recorded hold figure, which was that miss. The own checks (SLVT share,
+clock gates, clock tree budget, scan chains), the scan shift simulation
+through all eight chains of the final netlist and the four-state reset check
+passed in the same invocation.
 
-- in shift, hold misses by up to 59.0 ps at SS (23 endpoints), 40.9 ps at TT
-  and 21.1 ps at FF, from `scan_in[4]`, `hresetn`, `ahb_haddr[5]` and the
-  register crossing's response word into `hclk` flops. In the sign-off's
-  timing the `hclk` registers arrive 51 ps after the `core_clk` mean at SS
-  (439.7 against 388.3 ps) and 4.5 ps after it at FF, because the clock tree
-  stage balanced the trees on its placement estimate, and the shift hold
-  stage's 10 ps margin did not cover that.
+With the pending row removed and `--record`, the same sign-off on the same
+database at commit `387daf8` ended in **SIGNOFF PASS** (27 checks passed;
+lock, frozen, antenna, rebuilt, levels and faults not applicable, record
+written rather than compared), and its figures are in `runs/signoff.csv`.
+The lock is not beside a fresh clone; `signoff run --only lock` in the
+repository's own checkout passed against it. Nothing stands in
+`signoff/pending`.
 
-Setup at SS is met by 1.9 ps in func and mbist, and hold at FF by 1.9 ps,
-after the scripted ECO on the routed database. The shift-mode output hold and
-the `hclk` to `core_clk` hold misses of the first run are gone, now that the
-`hclk` tree gets the `core_clk` insertion delay, and so is the clock pin
-slew.
-
-That run resumed twice in its one clone, and the scripts changed between
-stages; the record lists which commit ran each stage. The scripts that built
-every stage are those of commit `a9be5fa`, with the Makefile of `f6817d5`,
-whose stage keys differ only for the detailed route stage. A single
-invocation of `make signoff` at one commit has not been run. Figures that
-rest on the SRAMs' typical-only timing view or on their stated power are
-estimates.
+Setup at SS is met by 2.6 ps in func and mbist and hold at FF by 3.0 ps,
+after the scripted ECO on the routed database. Figures that rest on the
+SRAMs' typical-only timing view or on their stated power are estimates, and
+the IR drop is fed at every block pin (see *What is open*). The figures in
+this README come from the runs at commits `effd0c7` (flow and sign-off) and
+`387daf8` (recorded sign-off run), and for the bench and mutants from
+commit `2982843`.
 
 ## RTL freeze
 
@@ -68,23 +66,23 @@ later* (LF-1 to LF-3).
 | request latency, west pins to east pins | at most 5 cycles | 4 (5 when the hit sends a back-invalidate) | bench `test=latency` |
 | snoop latency, east pins to west pins | at most 5 cycles | 4 | bench `test=latency` |
 | March C- on 16 macros through AHB-Lite | at most 6,000 cycles | 2,591 | bench `test=mbist` |
-| core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | +1.9 ps in func and mbist | sign-off slack |
+| core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | +2.6 ps in func and mbist | sign-off slack |
 | fabric clock 400 MHz | slack at least 0 | met in func and mbist | sign-off slack |
-| scan shift 100 MHz, setup | slack at least 0 | +4,729 ps at SS | sign-off slack |
-| hold at SS and FF, func and mbist | slack at least 0 | +14.7 ps SS, +1.9 ps FF | sign-off slack |
-| hold in shift | slack at least 0 | -59.0 ps SS (23 endpoints), -40.9 ps TT, -21.1 ps FF; output hold met | sign-off slack |
+| scan shift 100 MHz, setup | slack at least 0 | +4,791 ps at SS | sign-off slack |
+| hold at SS and FF, func and mbist | slack at least 0 | +13.7 ps SS, +3.0 ps FF | sign-off slack |
+| hold in shift | slack at least 0 | +5.1 ps SS, +8.2 ps TT, +2.8 ps FF; output hold +31 ps at FF | sign-off slack |
 | starting utilization | 53% | 53.0%; 58% routed | floorplan check, flow design area after the ECO |
 | outline height over width | 1.5 | 1.4995 (175.0 x 262.4 um die) | floorplan check |
 | pin edges: L1 west, mesh stop east, AHB-Lite, clocks, test north | as stated | met | floorplan check |
-| SLVT share | at most 25% of cells | 0 of 76,999 | `make check-slvt` |
+| SLVT share | at most 25% of cells | 0 of 77,011 | `make check-slvt` |
 | size | about 48,000 cells (ceiling 96,000) | 61,865 logic cells | sign-off size |
 | static IR drop per rail | at most 3% | 0.52% VDD, 0.54% VSS at 93.7 mW, fed at every block pin | sign-off ir |
 | signal layers | M1 to M7 | M2 to M7, no router marker, DRC and LVS clean | sign-off routing, drc, lvs |
 | full scan, eight chains within 10% | as stated | 8 chains of 1,511 and 1,512 flops, one lockup latch; shift simulation passes | `make check-scan`, `make scan-shift` |
 | clock gating on the tracker and queues | present | 83 ICGs, every tracker entry and queue | `make check-gates` |
-| clock tree budget of the plan | skew 117.6 ps, insertion 588 ps | `core_clk` 93.1 ps and 440.2 ps, `hclk` 4.0 ps and 449.8 ps at SS | `make check-tree` |
+| clock tree budget of the plan | skew 117.6 ps, insertion 588 ps | `core_clk` 97.0 ps and 442.5 ps, `hclk` 3.1 ps and 391.5 ps at SS | `make check-tree` |
 | coverage of lines and branches | at least 90% | 99.76% and 99.69% | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 14 of 20 | sign-off mutants |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 16 of 20 (`2982843`; 15 of 20 at `effd0c7`) | sign-off mutants |
 
 The size is over the plan. Sixteen tracker entries is the smallest that the
 specification allows, and the bank pipelines with their word-wide write
@@ -93,29 +91,35 @@ queues and forwarding are larger than the plan estimated. The run record
 
 ## What is open
 
-- Hold in shift (`signoff/pending`): the `hclk` chain has to be balanced on
-  extracted timing, or to a shorter target at SS, and the run from the clock
-  tree stage on has to be made again.
-- One `make signoff` in a single invocation at one commit. The release run
-  resumed twice and took script changes between stages, as its record says.
 - IR drop is fed at every block pin of the grid, since the chip's bumps are
   not known here, so 0.5% is a lower bound.
 - The ECO's detailed route takes every net up again, even in the session
-  that routed the block (42 minutes for 109 nets), and two register clock
-  pins stay over 60 ps at SS on drivers that are already `BUFx24`; they met
-  the 60 ps limit at TT in the sign-off run.
-- Mutants pass their bars (29 of 30, and 14 of 20 in control logic, exactly
-  the bar, two proved equivalent) in the release run's sign-off. Survivors
-  without a test that catches them: the collars' BIST write-enable register
-  stuck at 1 (the memory models return the old word on a write of the same
-  value), the BIST controller's drain condition and element logic
-  (registers overwritten before use), the register crossing's quiet
-  constant (the specification gives no wait count), and the collar bypass
-  clock gate's enable (the test enable holds the gate open). The RD-hit
-  parity survivor of the landing check is now caught by the bench run
-  `test=parity`, which plants tag and back-pointer parity errors through a
-  bench-only bit flip in the SRAM models, in every way of bank 3 and one way
-  of each other bank.
+  that routed the block (44 minutes for 36 nets in the second release run),
+  and two register clock pins stay over 60 ps at SS on drivers that are
+  already `BUFx24`; the worst register clock pin is 57.5 ps at TT in the
+  sign-off run, within the 60 ps limit that the sign-off judges at TT.
+- The `hclk` chain is balanced on the clock tree stage's estimate, and the
+  extraction moves `core_clk` about 38 ps earlier at SS; hold in shift is
+  met with 2.8 ps at FF and 5.1 ps at SS, so a change that moves the trees
+  can open it again. Balancing on extracted timing is not done.
+- Mutants pass their bars: 30 of 30, and 16 of 20 in control logic with two
+  proved equivalent, in `signoff run --only design,bench,coverage,mutants`
+  of commit `2982843` and in the landing check rehearsed at that commit. Four
+  survivors have no test that catches them, and none can have one at the
+  block's pins, as read from the RTL; the tool's equivalence proofs of them
+  ended without a verdict at their 20 s CPU limit, so they are not proved. The BIST controller's drain condition
+  in the logic of `bist_data` (96): `bist_data` is already 0 on every entry
+  to the March, since reset and the end of every March leave it 0. The
+  controller's `element` held outside the March (101): `element` is set to 0
+  on entry to the March, and nothing outside the March uses it. The collar bypass clock
+  gate's enable (105, 108): the bypass register is read only in
+  `test_mode`, which holds the gate open, so a wrong enable shows in power
+  alone. The collars' BIST write-enable survivors of earlier runs are caught
+  by the bench run `test=mbist`, which checks every macro's pins against the
+  March C- table and plants a stuck bit in one tag and one back-pointer
+  macro, and the register crossing's quiet constant by `test=ahb_reset`,
+  which times the first core-domain read after `hresetn` against reads on
+  an idle crossing.
 - A request stream that sends six requests in a row to one bank fills its
   write queue to the drain threshold and can hold `l1_req_ready` low for a
   cycle, so the one-lookup-a-cycle figure holds for the bench's streams, not
@@ -165,10 +169,10 @@ at SS and FF, netlist, SPEF, SDC under `build/flow/handoff/`), the full
 `signoff run` in all three modes, the own checks (`make own-checks`: SLVT
 share, clock gates, clock tree skew and insertion delay, scan chains), the
 scan shift simulation of the final netlist (`make scan-shift`) and the
-four-state reset check. In the release run the flow took about 3 hours 50
-minutes on 6 and 8 threads (80 minutes of it detailed routing and 42 the
-ECO's reroute, at a peak of 36 GB), and the sign-off run 32 minutes on 8; it
-runs outside CI.
+four-state reset check. In the second release run the flow took 4 hours 2 minutes on 6 and 8
+threads (83 minutes of it detailed routing and 44 the ECO's reroute, at a
+peak of 36 GB), with two landing check rehearsals beside it for its first 2
+hours, and the sign-off run 38 minutes on 8; it runs outside CI.
 
 Each own check has been seen to fail on a planted fault: `make check-bad`
 (a database with 30% SLVT cells, a queue off its clock gate, twelve buffers in
