@@ -12,8 +12,9 @@ views without the port drivers.
 An earlier invocation at ``9f2d8ea``, whose flow scripts, constraints and
 RTL are the same as at ``effd0c7``, reached the hand-off stage, but its
 results were lost with the machine that held them before its sign-off run
-ended; nothing of it is used here. Up to the end of the flow its stage
-figures, as read in its log, were the same as this run's to the last digit.
+ended; nothing of it is used here. Up to the end of the flow its slack,
+buffer, area and router marker figures, as read in its log, were the same
+as this run's to the last digit; its run times were not.
 
 .. image:: route.png
    :width: 400
@@ -137,7 +138,8 @@ bench change of ``2982843``), ``signoff run signoff/synonym_resolver.toml
    SIGNOFF PASS synonym_resolver: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Its mutants check caught 30 of 30, and 16 of 20 in control logic, with the
-bench of ``2982843``; every other figure is the same as in the run above.
+bench of ``2982843``; every other figure but the RTL simulation's run time is
+the same as in the run above.
 
 .. list-table::
    :header-rows: 1
