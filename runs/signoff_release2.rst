@@ -141,6 +141,16 @@ Its mutants check caught 30 of 30, and 16 of 20 in control logic, with the
 bench of ``2982843``; every other figure but the RTL simulation's run time is
 the same as in the run above.
 
+A last ``signoff run signoff/synonym_resolver.toml -j 8`` on the same
+database, in the repository's own checkout at ``1a65dce`` with the lock
+beside it, compared the lock and the figures just recorded:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS synonym_resolver: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 .. list-table::
    :header-rows: 1
 

@@ -18,9 +18,11 @@ lookup logic in the middle band and centre columns.
 
 ## Status
 
-The block is **signed off**: `signoff run` ended in SIGNOFF PASS on the
-database of the second release run, with the lock compared in a run of its
-own. One invocation of `make signoff` at commit `effd0c7`, in a
+The block is **signed off**: `signoff run signoff/synonym_resolver.toml -j 8`
+in the repository's own checkout at commit `1a65dce`, on the database of the
+second release run, ended in `SIGNOFF PASS synonym_resolver: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`, with the lock and the
+recorded figures compared. One invocation of `make signoff` at commit `effd0c7`, in a
 fresh clone with an empty `build/` and an empty `HOME` (run record *Second
 release run: make signoff in one invocation*, `runs/signoff_release2.rst`),
 took the block from RTL to GDS at full size in 4 hours 2 minutes and ran the
@@ -37,16 +39,15 @@ With the pending row removed and `--record`, the same sign-off on the same
 database at commit `387daf8` ended in **SIGNOFF PASS** (27 checks passed;
 lock, frozen, antenna, rebuilt, levels and faults not applicable, record
 written rather than compared), and its figures are in `runs/signoff.csv`.
-The lock is not beside a fresh clone; `signoff run --only lock` in the
-repository's own checkout passed against it. Nothing stands in
-`signoff/pending`.
+The lock is not beside a fresh clone, so the run at `1a65dce` above
+compared it. Nothing stands in `signoff/pending`.
 
 Setup at SS is met by 2.6 ps in func and mbist and hold at FF by 3.0 ps,
 after the scripted ECO on the routed database. Figures that rest on the
 SRAMs' typical-only timing view or on their stated power are estimates, and
 the IR drop is fed at every block pin (see *What is open*). The figures in
 this README come from the runs at commits `effd0c7` (flow and sign-off) and
-`387daf8` (recorded sign-off run), and for the bench and mutants from
+`387daf8` and `1a65dce` (recorded and final sign-off runs), and for the bench and mutants from
 commit `2982843`.
 
 ## RTL freeze
