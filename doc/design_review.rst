@@ -264,7 +264,7 @@ These were found after the reviews, while the block was taken to layout.
        timing ECO measures both trees on the routed block's extraction,
        sets the chain length for the best hold between the trees in shift,
        and puts hold buffers in every mode at SS and FF with an 8 ps margin
-       (10 ps for the shift plan), which leaves room for the chip's flat
+       (10 ps for the shift plan; 11 and 13 ps since LF-12), which leaves room for the chip's flat
        timing. Setup misses under 6 ps at SS take LVT and then SLVT cells.
      - closure run: clock arrival table, worst paths per mode and corner
      - rerun of the first closure attempt: hold +4.9 ps at FF in every mode,
@@ -327,4 +327,14 @@ These were found after the reviews, while the block was taken to layout.
        and the ECO upsizes the buffer of any data net over its slew limit on
        the extraction.
      - closure run, sign-off electrical check
+     - open until the closure run
+   * - LF-12
+     - The ECO aimed its hold buffers at 8 ps at SS and FF, and its reroute
+       of them took about 3 ps back: hold at FF signed off at +4.9 ps in
+       every mode (rerun of the first closure attempt), short of the 8 ps
+       that the plan keeps for the chip's flat timing.
+     - minor
+     - The ECO aims at 11 ps (13 ps in the shift plan), so that 8 ps stands
+       after its reroute.
+     - closure run, hold at FF in every mode
      - open until the closure run

@@ -722,11 +722,14 @@ The ECO also sets the last margins, on the same extraction, since the
 estimates of the earlier stages differ from it by tens of picoseconds. Setup
 at SS is repaired to 6 ps by swapping cells on the failing paths for LVT and
 then SLVT twins of the same outline, so no wire moves. Hold is repaired to
-8 ps at SS and FF in every mode, by a buffer in front of each failing
-endpoint (10 ps in the shift plan, whose buffers are timed without their
+11 ps at SS and FF in every mode, by a buffer in front of each failing
+endpoint (13 ps in the shift plan, whose buffers are timed without their
 wires). The chip's flat timing reads hold inside a block a few picoseconds
 worse than the block alone, because it sees both trees' derates and
-parasitics at once, so 8 ps at FF leaves it that room with some to spare.
+parasitics at once, so the block keeps 8 ps at FF for it. The ECO's reroute
+of its own buffers moves hold by a few picoseconds more (the rerun of the
+first closure attempt aimed at 8 ps and signed off at 4.9 ps at FF), so the
+ECO aims 3 ps above the 8 ps that is to stand.
 
 The port budgets count from the mean clock arrival at the registers, so the
 input and output registers on the three edges are kept near the mean

@@ -166,8 +166,10 @@ report_corners "eco after the setup swaps"
 # Hold at SS and FF
 # A buffer goes in front of each failing endpoint, beside its pin, as long as the endpoint keeps
 # 20 ps of setup slack at SS. The margin of 8 ps is left for the chip's flat timing, which reads
-# hold inside a block a few picoseconds worse than the block alone.
-set hold_margin 8.0
+# hold inside a block a few picoseconds worse than the block alone. The ECO's own reroute moves
+# hold by a few picoseconds more (3 ps at FF in the rerun of the first closure attempt), so the
+# buffers aim at 11 ps, for 8 ps to stand at sign-off.
+set hold_margin 11.0
 set added 0
 proc setup_room {pin} {
   set setup [lindex [find_timing_paths -path_delay max -scenes slow -to $pin -endpoint_path_count 1] 0]

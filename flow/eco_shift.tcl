@@ -100,7 +100,7 @@ proc chain_shift {setting corner} {
 # A later hclk tree takes hold slack from paths captured in it and launched outside, and gives
 # it to paths launched in it and captured outside. A launch path begins at the clock port of
 # its tree, or at a data port, which counts as outside.
-set hold_margin 10.0
+set hold_margin 13.0
 set window 150.0
 proc in_hclk {pin} {
   if {[$pin is_top_level_port]} { return 0 }
