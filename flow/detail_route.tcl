@@ -45,6 +45,40 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap
 # fail or leave router markers, the routed database goes on without them and the stage says so.
 # The shift mode's part is planned in a session of its own, since this one holds the
 # functional constraints.
+# The router can stop with DRT-1231 (a pin without access point) on a net that the edits did not
+# touch: on the rerun's routed database with 561 hold buffers it stopped on the scan enable pin of
+# a tracker flop. The pins are read from the router's own output; the wires of their nets are
+# taken up too and the router runs again, three times at most.
+proc eco_route {reports} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} { return ok }
+    set pins {}
+    foreach line [split $output \n] {
+      if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins] || $attempt == 4} { return "router stopped: $message" }
+    set taken 0
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} { return "router stopped on $pin, which is not in the database" }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return "router stopped on $pin, which has no net" }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr taken
+      }
+    }
+    puts "eco: router stopped on [llength $pins] pins without access point ([join $pins {, }]); $taken of their nets lose their wires, attempt [expr {$attempt + 1}]"
+  }
+}
+
 set eco_status ok
 file delete $reports/eco_shift_plan.tcl
 if {[catch {exec env STAGE=detail_route openroad -no_init -exit -threads [thread_count] \
@@ -53,13 +87,15 @@ if {[catch {exec env STAGE=detail_route openroad -no_init -exit -threads [thread
 } elseif {[catch {source $project/flow/eco_edits.tcl} message]} {
   set eco_status "edits failed: $message"
 } elseif {$::eco_nets} {
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  set markers [drt::detailed_route_num_drvs]
-  puts "eco: $markers router markers"
-  if {$markers} {
-    set eco_status "$markers router markers"
-  } elseif {![design_is_routed]} {
-    set eco_status "unrouted nets"
+  if {[catch {eco_route $reports} eco_status]} { set eco_status "router stopped: $eco_status" }
+  if {$eco_status eq "ok"} {
+    set markers [drt::detailed_route_num_drvs]
+    puts "eco: $markers router markers"
+    if {$markers} {
+      set eco_status "$markers router markers"
+    } elseif {![design_is_routed]} {
+      set eco_status "unrouted nets"
+    }
   }
 }
 set stream [open $reports/eco_status.txt w]
