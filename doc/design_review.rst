@@ -338,3 +338,16 @@ These were found after the reviews, while the block was taken to layout.
        after its reroute.
      - closure run, hold at FF in every mode
      - open until the closure run
+   * - LF-13
+     - The ECO's router can stop with ``DRT-1231`` (a pin without access
+       point) on a pin that no edit touched. On the rerun's routed database,
+       loaded in a session of its own, with 561 hold buffers planned, it
+       stopped 15 minutes in on the scan enable pin of a tracker flop, and
+       that error ended the detailed route stage.
+     - serious
+     - The ECO reads the router's output, takes up the wires of the nets
+       on the pins named, and routes again, up to four times. Any other
+       stop drops the ECO with its status, and the routed database goes on
+       without it.
+     - closure run
+     - open until the closure run

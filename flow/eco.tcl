@@ -21,6 +21,16 @@ foreach scene {slow fast} {
 }
 report_corners "eco"
 report_clock_means "eco"
+
+# Setup after the reroute
+# The reroute of the ECO's nets and its hold buffers move setup at SS by several picoseconds (the
+# closure run at 6ed0695 read +6.6 ps on the edits' estimate and -5.9 ps on this extraction, on
+# four endpoints behind hold buffers). Threshold swaps on the paths under the setup margin take it
+# back on this extraction, and keep every wire, so the routed database needs no new routing.
+source [file join [file dirname [info script]] eco_setup.tcl]
+set swapped [eco_setup_swaps 6.0]
+puts "eco: $swapped cells swapped for setup on the extraction"
+if {$swapped} { report_corners "eco after the last setup swaps" }
 report_design_area
 foreach scene {slow fast} {
   report_clock_skew -setup -scenes $scene

@@ -35,12 +35,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
-proc swap_master {inst name} {
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} { error "eco: no master $name" }
-  puts "eco: [$inst getName] [[$inst getMaster] getName] to $name"
-  $inst swapMaster $master
-}
+source [file join [file dirname [info script]] eco_setup.tcl]
 
 proc ps {seconds} { return [sta::time_sta_ui $seconds] }
 
@@ -128,44 +123,16 @@ for {set i 0} {$i < $eco_chain_added} {incr i} {
 puts "eco: hclk chain [llength $eco_chain_swaps] buffers swapped, $eco_chain_added added, [llength [lindex [hclk_tree] 0]] in all"
 
 # Setup at SS
-# Each round takes the failing endpoints' worst paths and swaps every RVT cell on them for its
-# LVT twin. A path with no RVT cell left has its LVT logic swapped for SLVT; flops and clock
-# cells keep their threshold, so that hold does not move.
-set setup_margin 6.0
-for {set round 1} {$round <= 8} {incr round} {
-  set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 300 -endpoint_path_count 1 -slack_max $setup_margin]
-  set swaps [dict create]
-  foreach end $ends {
-    set faster {}
-    set fastest {}
-    foreach pin [[$end path] pins] {
-      if {[sta::is_clock $pin] || [$pin is_top_level_port]} continue
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL"} continue
-      set master [$inst getMaster]
-      set name [$master getName]
-      if {[string match *_ASAP7_75t_R $name]} {
-        lappend faster [list $inst [string map {_ASAP7_75t_R _ASAP7_75t_L} $name]]
-      } elseif {[string match *_ASAP7_75t_L $name] && ![$master isSequential] && ![string match ICG* $name]} {
-        set twin [string map {_ASAP7_75t_L _ASAP7_75t_SL} $name]
-        if {[$db findMaster $twin] ne "NULL"} { lappend fastest [list $inst $twin] }
-      }
-    }
-    foreach swap [expr {[llength $faster] ? $faster : $fastest}] {
-      dict set swaps [[lindex $swap 0] getName] $swap
-    }
-  }
-  puts "eco: setup round $round, [llength $ends] endpoints under $setup_margin ps at SS, [dict size $swaps] cells on their paths"
-  if {![dict size $swaps]} break
-  dict for {name swap} $swaps {
-    swap_master {*}$swap
-  }
-}
+eco_setup_swaps 6.0
 report_corners "eco after the setup swaps"
 
 # Hold at SS and FF
-# A buffer goes in front of each failing endpoint, beside its pin, as long as the endpoint keeps
-# 20 ps of setup slack at SS. The margin of 8 ps is left for the chip's flat timing, which reads
+# A buffer goes in front of each endpoint under the margin, beside its pin. A BUFx2 with its wire
+# costs 30 to 43 ps at SS (closure run at 6ed0695, where buffers put in with 20 ps of setup room
+# left four endpoints up to 5.9 ps short of setup once extracted). An endpoint that misses hold
+# takes its buffer if it keeps 20 ps of setup slack at SS, and the read-back stage's setup swaps
+# take back what the buffer costs; an endpoint that meets hold but lies under the margin takes one
+# only with 45 ps of setup slack (the setup margin of 6 ps and the buffer). The margin of 8 ps is left for the chip's flat timing, which reads
 # hold inside a block a few picoseconds worse than the block alone. The ECO's own reroute moves
 # hold by a few picoseconds more (3 ps at FF in the rerun of the first closure attempt), so the
 # buffers aim at 11 ps, for 8 ps to stand at sign-off.
@@ -197,18 +164,26 @@ puts "eco: $shift_added hold buffers for the shift mode at [llength $eco_shift_b
 # Functional mode
 for {set round 1} {$round <= 4} {incr round} {
   set pins [dict create]
+  set worst [dict create]
   foreach scene {slow fast} {
     foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin] {
       set pin [$end pin]
-      dict set pins [get_full_name $pin] $pin
+      set name [get_full_name $pin]
+      dict set pins $name $pin
+      set slack [ps [$end slack]]
+      if {![dict exists $worst $name] || $slack < [dict get $worst $name]} { dict set worst $name $slack }
     }
   }
   puts "eco: hold round $round, [dict size $pins] endpoints under $hold_margin ps at SS or FF"
   if {![dict size $pins]} break
   set inserted 0
+  set kept 0
   dict for {name pin} $pins {
-    if {[setup_room $pin] < 20.0} {
-      puts [format "eco: %s keeps its hold miss, setup slack %.1f ps" $name [setup_room $pin]]
+    set room [setup_room $pin]
+    set needed [expr {[dict get $worst $name] < 0.0 ? 20.0 : 45.0}]
+    if {$room < $needed} {
+      puts [format "eco: %s keeps hold slack %.1f ps, setup slack %.1f ps" $name [dict get $worst $name] $room]
+      incr kept
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
@@ -220,6 +195,7 @@ for {set round 1} {$round <= 4} {incr round} {
     incr added
     incr inserted
   }
+  puts "eco: hold round $round, $inserted buffers, $kept endpoints kept without one for their setup slack"
   if {!$inserted} break
 }
 puts "eco: $added hold buffers"
