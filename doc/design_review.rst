@@ -251,9 +251,9 @@ These were found after the reviews, while the block was taken to layout.
        obstruction after a check that no signal wire lies on M8. The grid is
        sized for the 93.7 mW of the workload in the plan.
      - closure run: hand-off abstract, static IR at the M8 pins, DRC, LVS
-     - met in the rerun of the first closure attempt (IR 0.67%, DRC and
-       LVS clean, abstract without M8 obstruction); open until the closure
-       run
+     - met in the closure run at ``6ed0695`` (IR 0.67% at the M8 pins,
+       DRC and LVS clean, abstract without M8 obstruction, no signal on
+       M8); open until a closure run signs off
    * - LF-5
      - The ``hclk`` chain was balanced to a 40 ps offset taken from the first
        release run's extraction, and the shift hold stage derated the
@@ -267,8 +267,10 @@ These were found after the reviews, while the block was taken to layout.
        (10 ps for the shift plan; 11 and 13 ps since LF-12), which leaves room for the chip's flat
        timing. Setup misses under 6 ps at SS take LVT and then SLVT cells.
      - closure run: clock arrival table, worst paths per mode and corner
-     - rerun of the first closure attempt: hold +4.9 ps at FF in every mode,
-       short of the 8 ps aimed at; open until the closure run
+     - closure run at ``6ed0695``: hold +9.1 ps at FF in func and mbist,
+       +9.0 ps in shift, with the chain and the last repair set on its own
+       extraction; setup missed by 5.9 ps at SS (LF-14); open until a
+       closure run signs off
    * - LF-6
      - The ``hclk`` delay buffers and their nets had the same names, and the
        extraction's SPEF then named nodes that the timing session could not
@@ -295,8 +297,8 @@ These were found after the reviews, while the block was taken to layout.
      - M7 and M8 straps in VDD and VSS pairs, placed with equal gaps to both
        core edges, and rows for the strap ends in the plan's table.
      - closure run, static IR
-     - met in the rerun of the first closure attempt; open until the
-       closure run
+     - met in the closure run at ``6ed0695`` (0.65% VDD, 0.67% VSS);
+       open until a closure run signs off
    * - LF-9
      - Grid review of the new grid: the plan gave strap shares without the
        spacing that signal wires keep from them, and the V6 cut spacing
@@ -317,7 +319,8 @@ These were found after the reviews, while the block was taken to layout.
        removed, and the routed database then goes on without the ECO.
      - rerun of the detailed route stage on the first attempt's global
        route database, then the closure run
-     - passes in the rerun (0 router markers); open until the closure run
+     - passes in the closure run at ``6ed0695`` (0 router markers, no
+       cell removed); open until a closure run signs off
    * - LF-11
      - The global route stage's setup repair took a buffer out and left 94
        loads on one ``BUFx6f``, whose pins read 381 ps of slew at SS once
@@ -327,7 +330,8 @@ These were found after the reviews, while the block was taken to layout.
        and the ECO upsizes the buffer of any data net over its slew limit on
        the extraction.
      - closure run, sign-off electrical check
-     - open until the closure run
+     - passes in the closure run at ``6ed0695`` (electrical 19 of 19;
+       the global route stage's repair buffered the net)
    * - LF-12
      - The ECO aimed its hold buffers at 8 ps at SS and FF, and its reroute
        of them took about 3 ps back: hold at FF signed off at +4.9 ps in
@@ -337,7 +341,8 @@ These were found after the reviews, while the block was taken to layout.
      - The ECO aims at 11 ps (13 ps in the shift plan), so that 8 ps stands
        after its reroute.
      - closure run, hold at FF in every mode
-     - open until the closure run
+     - passes in the closure run at ``6ed0695`` (+9.1 ps at FF in func
+       and mbist, +9.0 ps in shift)
    * - LF-13
      - The ECO's router can stop with ``DRT-1231`` (a pin without access
        point) on a pin that no edit touched. On the rerun's routed database,
@@ -350,4 +355,22 @@ These were found after the reviews, while the block was taken to layout.
        stop drops the ECO with its status, and the routed database goes on
        without it.
      - closure run
-     - open until the closure run
+     - open: the closure run at ``6ed0695`` routed its ECO without the
+       stop, so the retry has not been called on a real stop
+   * - LF-14
+     - The ECO put a hold buffer in front of an endpoint with 20 ps of setup
+       slack at SS, and the buffer costs 29 to 43 ps there with its wire.
+       The closure run at ``6ed0695`` read setup +6.6 ps on the edits'
+       estimate and -5.9 ps on the extraction after the reroute, on four
+       endpoints behind hold buffers; its sign-off failed setup in func and
+       mbist at SS.
+     - serious
+     - An endpoint that meets hold takes a hold buffer only with 45 ps of
+       setup slack (the margin of 6 ps and the buffer). The ECO's read-back
+       stage swaps thresholds on the paths under 6 ps at SS on its own
+       extraction, which moves no wire (commit ``ed3389e``).
+     - the read-back stage by hand on the closure run's ECO database, then
+       the next closure run
+     - by hand on the closure run's database: setup -5.9 to +6.3 ps at SS,
+       hold unchanged, sign-off passed there (lock not compared); open until
+       a closure run signs off

@@ -121,11 +121,12 @@ The port budgets count from the mean arrival of each clock at the block's
 registers, so the chip clock tree balances that point against the registers
 of the L1s and the mesh stop. The hand-off Liberty carries the insertion
 delay of its own arcs. The mean register arrivals below come from the
-sign-off of the second release run (commit ``effd0c7``) and from the
-extraction of the first closure attempt (commit ``549d313``) before its
-timing ECO, which sets the ``hclk`` chain again, and from the sign-off of
-that attempt's rerun after the ECO (run record *Closure run, first
-attempt*). The closure run will give the figures of the release database.
+sign-off of the closure run (one ``make signoff`` at commit ``6ed0695``, run
+record *Closure run: make signoff at 6ed0695*), whose sign-off failed on
+setup at SS only; the ECO change that followed it swaps thresholds on a
+few data paths and moves no clock cell, so these figures are expected to
+hold for the release database, which has not been built yet. The second
+release run's figures are given for comparison.
 
 .. list-table:: Mean register clock arrival (ps)
    :header-rows: 1
@@ -134,6 +135,14 @@ attempt*). The closure run will give the figures of the release database.
      - SS
      - TT
      - FF
+   * - ``core_clk``, closure run, sign-off
+     - 388.9
+     - 294.9
+     - 243.7
+   * - ``hclk``, closure run, sign-off
+     - 392.5
+     - 291.2
+     - 233.6
    * - ``core_clk``, second release run, sign-off
      - 386.4
      - 293.3
@@ -142,22 +151,6 @@ attempt*). The closure run will give the figures of the release database.
      - 383.1
      - 278.7
      - 217.2
-   * - ``core_clk``, first closure attempt, before the ECO
-     - 389.2
-     -
-     - 243.9
-   * - ``hclk``, first closure attempt, before the ECO
-     - 440.7
-     -
-     - 248.5
-   * - ``core_clk``, rerun after the ECO, sign-off
-     - 389.2
-     - 295.2
-     - 244.0
-   * - ``hclk``, rerun after the ECO, sign-off
-     - 395.5
-     - 292.9
-     - 234.3
 
 The ``hclk`` registers sit behind a buffer chain at the ``hclk`` pin, whose
 length the timing ECO sets on the routed block's extraction for the best
@@ -175,9 +168,11 @@ constraints drive each input from a ``BUFx4``-class cell and load each output
 with 5 fF of gate and wire. The hand-off Liberty at SS and FF is written
 without those drivers and with a 20 ps input slew in their place, because a
 timing model counts a driving cell into every arc of its port. The chip
-timing therefore adds its own drivers. The flow repairs hold at SS and FF to
-8 ps in every mode, which leaves room for the few picoseconds by which flat
-timing of the chip reads a block's hold worse.
+timing therefore adds its own drivers. The flow's timing ECO aims hold at
+SS and FF at 11 ps in every mode so that 8 ps stands after its reroute
+(+9.1 ps at FF in func and mbist and +9.0 ps in shift in the closure run),
+which leaves room for the few picoseconds by which flat timing of the chip
+reads a block's hold worse.
 
 ================================  ===================  ==============  ==============
 ports                             clock                outside, max    outside, min
@@ -234,9 +229,9 @@ pins to the cells and macros (plan, section *Power grid*), which leaves 2%
 for the chip grid down to the pins. The workload draws 93.7 mW at 850 MHz at
 the typical corner (sign-off of the second release run). With the pins fed
 along their length, the plan estimates the block's static drop at 0.80% at
-most. The sign-off of the rerun of the first closure attempt measured 0.65%
-on ``VDD`` and 0.67% on ``VSS`` (4.7 mV at worst) with the M8 straps as the
-pins. The macros' power is taken as 3 mW for each tag macro and
+most. The sign-off of the closure run (commit ``6ed0695``) measured 0.65%
+on ``VDD`` and 0.67% on ``VSS`` (4.66 mV at worst) with the M8 straps as the
+pins, at 93.72 mW. The macros' power is taken as 3 mW for each tag macro and
 1 mW for each back-pointer macro, since their views give none, so the power
 and drop are estimates.
 

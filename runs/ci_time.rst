@@ -178,3 +178,7 @@ The old landing check was not rehearsed again beside this one, since it needs
 ``92c2407`` and ``7c6427a`` and on the final database of the second release
 run, but ``make check-bad`` was not run as a whole. A thread sample every 2 s
 can miss a peak shorter than that.
+
+At commit ``ed3389e`` the landing check was rehearsed once more from a fresh
+clone with an empty ``HOME`` (``CI=true bash .ci/run``), beside a sign-off
+run of 6 jobs and a route picture export: 10 passed, 0 failed, 1,364 s.

@@ -250,6 +250,39 @@ its utilization of the core.
      - 11,763 um2 of cells without fill and taps
      - `signoff_closure.rst`_
 
+   * - closure run, second start, make signoff at commit 870ed46
+     - 69,971 cells
+     - killed by the kernel's out-of-memory handler 13 minutes into detailed route, beside a by-hand ECO trial's router
+     - -20.4 (global route, flow)
+     - -20.9 (global route, flow)
+     - +20.9 SS, +4.5 FF (global route, flow)
+     - 0
+     - not routed
+     - 58% at global route
+     - `signoff_closure2.rst`_
+
+   * - closure run, make signoff at commit 6ed0695
+     - 69,971 cells
+     - GDS, hand-off views, full sign-off run (failed on setup at SS), own checks, scan shift and reset check pass
+     - -5.9 / -5.9 / +4,792 (sign-off, SS)
+     - -12.6 (sign-off, SS, func)
+     - +9.1 FF in func and mbist, +9.0 FF in shift, +17.2 SS (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 11,787 um2 of cells without fill and taps
+     - `signoff_closure2.rst`_
+
+   * - ECO read-back stage of commit ed3389e by hand on the closure run's ECO database, then final stage and signoff run
+     - 69,971 cells
+     - GDS, full sign-off run outside the lock's folder: SIGNOFF PASS, lock not compared
+     - +6.3 / +6.3 (sign-off, SS)
+     - 0.0 (sign-off, SS)
+     - +9.1 FF in func and mbist, +9.0 FF in shift (sign-off)
+     - 0
+     - 0 (router and deck)
+     - as the closure run, 46 cells swapped
+     - `signoff_closure2.rst`_
+
 .. _synth_tracker_entries.rst: synth_tracker_entries.rst
 .. _select_buffer.rst: select_buffer.rst
 .. _constraints_bringup.rst: constraints_bringup.rst
@@ -266,3 +299,4 @@ its utilization of the core.
 .. _signoff_release.rst: signoff_release.rst
 .. _signoff_release2.rst: signoff_release2.rst
 .. _signoff_closure.rst: signoff_closure.rst
+.. _signoff_closure2.rst: signoff_closure2.rst

@@ -11,47 +11,49 @@ is built flat in ASAP7 for 850 MHz.
 
 ![Routed block](doc/route_small.png)
 
-The picture is the routed block of the sign-off run below (larger picture in
-`runs/route.png`): the four bank groups in the corners, each with its stacked
-back-pointer pair at the die edge and its two tag macros inside, and the
-lookup logic in the middle band and centre columns.
+The picture is the routed block of the closure run at commit `6ed0695`
+(larger picture in `runs/route.png`): the four bank groups in the corners,
+each with its stacked back-pointer pair at the die edge and its two tag
+macros inside, and the lookup logic in the middle band and centre columns.
 
 ## Status
 
-The block is **not signed off at this commit**. Its flow now gives the block
-supply pins on M8 straps that a chip grid can reach from above, sized for the
-93.7 mW of the workload, and sets the `hclk` chain and the last setup and hold
-repair on the routed block's own extraction, aiming at 8 ps of hold at FF
-for the chip's flat timing (design review rows LF-4 to LF-11). No run of the
-flow at this commit has been made. The first closure attempt, one `make signoff` at commit
-`549d313` in a fresh clone, routed the block without a marker and then
-crashed in the router of the timing ECO, which did not take the two cells
-that the ECO had removed (run record *Closure run, first attempt*,
-`runs/signoff_closure.rst`). The ECO now swaps and adds cells only. A rerun of the
-detailed route stage on that attempt's global route database, then the final
-stage and `signoff run` by hand in the same clone beside the lock, ended in
-`SIGNOFF FAIL synonym_resolver (not signed off): 28 passed; failed:
-electrical`: every setup and hold check passed in all three modes at SS, TT
-and FF (setup +4.2 ps at SS, hold +4.9 ps at FF in every mode), IR drop at
-the M8 pins was 0.65% and 0.67%, DRC, LVS and routing were clean and the
-lock matched, and 72 pins of one net read up to 381 ps of slew against
-320 ps. That net got twice its loads when the global route stage's setup
-repair took a buffer out. Commit `c9019c2` repairs slew after that repair
-and in the ECO, and has not been through a route yet. That miss stands in
-`signoff/pending` with its figure.
+The block is **not signed off at this commit**, and release 1.0 has not
+been made.
+
+The closure run, one `make signoff` at commit `6ed0695` in a fresh clone
+beside the locked limits with an empty `build/` and `HOME`, reached GDS and
+the hand-off views in 3 hours 6 minutes and ended in `SIGNOFF FAIL
+synonym_resolver (not signed off): 28 passed; failed: slack` (run record
+*Closure run: make signoff at 6ed0695*, `runs/signoff_closure2.rst`). Setup
+at SS missed by 5.9 ps in func and mbist, on four endpoints behind hold
+buffers of the timing ECO. Every other check passed: the lock, the die area
+goal, electrical, hold in every mode at SS, TT and FF (+9.1 ps at FF in func
+and mbist, +9.0 ps in shift, above the 8 ps the plan keeps for the chip's
+flat timing), IR drop at the M8 supply pins (0.65% VDD, 0.67% VSS), power,
+DRC, LVS, routing (no signal above M7), equivalence, gate-level simulation,
+crossings, bench, coverage, mutants and the record; the own checks, the scan
+shift simulation and the four-state reset check passed in the same
+invocation. That miss stands in `signoff/pending` with its figure.
+
+Commit `ed3389e` changes the ECO for it (design review LF-14): an endpoint
+that meets hold takes a hold buffer only with 45 ps of setup slack, and the
+ECO's read-back stage swaps thresholds on the paths under 6 ps at SS on its
+own extraction. Run by hand on the closure run's ECO database, that stage
+took setup to +6.3 ps, and `signoff run` on the result, in a clone outside
+the lock's folder, ended in `SIGNOFF PASS` with the lock not compared. That
+is not a closure run; the next `make signoff` at this commit from a clean
+checkout is.
 
 The last signed-off database is the one of the second release run (one
-`make signoff` at commit `effd0c7`, run record *Second release run: make
-signoff in one invocation*), on which `signoff run` at commit `1a65dce`, in
-the repository's own checkout with the lock and the recorded figures
-compared, ended in `SIGNOFF PASS synonym_resolver: 29 passed`. Its supply
-pins are the M6 straps, which its hand-off abstract covers with obstructions,
-so the chip cannot reach them (LF-4), and its hold margins rested on a figure
-of an earlier run (LF-5). The targets table gives that run's figures, and
-they come from the runs at commits `effd0c7` and `1a65dce`, the bench and
-mutants from commit `2982843`, and the cell count from the sign-off's size
-check of the frozen RTL. Figures that rest on the SRAMs' typical-only timing
-view or on their stated power are estimates.
+`make signoff` at commit `effd0c7`, signed off at commit `1a65dce`). Its
+supply pins are the M6 straps, which the chip cannot reach (LF-4), and its
+hold margins rested on a figure of an earlier run (LF-5); the closure run
+fixes both in the flow. The targets table gives the closure run's sign-off
+figures (commit `6ed0695`), the bench and mutants from commit `2982843`, and
+the cell count from the sign-off's size check of the frozen RTL. Figures
+that rest on the SRAMs' typical-only timing view or on their stated power
+are estimates.
 
 ## RTL freeze
 
@@ -70,21 +72,21 @@ later* (LF-1 to LF-3).
 | request latency, west pins to east pins | at most 5 cycles | 4 (5 when the hit sends a back-invalidate) | bench `test=latency` |
 | snoop latency, east pins to west pins | at most 5 cycles | 4 | bench `test=latency` |
 | March C- on 16 macros through AHB-Lite | at most 6,000 cycles | 2,591 | bench `test=mbist` |
-| core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | +2.6 ps in func and mbist | sign-off slack |
+| core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | **-5.9 ps** in func and mbist (4 endpoints; pending) | sign-off slack |
 | fabric clock 400 MHz | slack at least 0 | met in func and mbist | sign-off slack |
-| scan shift 100 MHz, setup | slack at least 0 | +4,791 ps at SS | sign-off slack |
-| hold at SS and FF, func and mbist | slack at least 0 | +13.7 ps SS, +3.0 ps FF | sign-off slack |
-| hold in shift | slack at least 0 | +5.1 ps SS, +8.2 ps TT, +2.8 ps FF; output hold +31 ps at FF | sign-off slack |
-| starting utilization | 53% | 53.0%; 58% routed | floorplan check, flow design area after the ECO |
+| scan shift 100 MHz, setup | slack at least 0 | +4,792 ps at SS | sign-off slack |
+| hold at SS and FF, func and mbist | slack at least 0 | +17.2 ps SS, +16.6 ps TT, +9.1 ps FF | sign-off slack |
+| hold in shift | slack at least 0 | +17.2 ps SS, +10.7 ps TT, +9.0 ps FF | sign-off slack |
+| starting utilization | 53% | 53.0%; 58.0% routed | floorplan check, flow design area after the ECO |
 | outline | 1.5 times as tall as wide, die area 45,500 to 46,400 um2 | 1.4995, 175.0 x 262.4 um, 45,931 um2 | floorplan check, sign-off goals |
 | pin edges: L1 west, mesh stop east, AHB-Lite, clocks, test north | as stated | met | floorplan check |
-| SLVT share | at most 25% of cells | 0 of 77,011 | `make check-slvt` |
+| SLVT share | at most 25% of cells | 16 of 77,472 | `make check-slvt` |
 | size | about 48,000 cells (ceiling 96,000) | 69,971 cells in the synthesized netlist | sign-off size |
-| static IR drop per rail | at most 3% | 0.52% VDD, 0.54% VSS at 93.7 mW, fed along the M6 pins, which the chip cannot reach (LF-4) | sign-off ir |
+| static IR drop per rail | at most 3% | 0.65% VDD, 0.67% VSS (4.66 mV) at 93.7 mW, fed along the M8 supply pins | sign-off ir |
 | signal layers | M1 to M7 | M2 to M7, no router marker, DRC and LVS clean | sign-off routing, drc, lvs |
 | full scan, eight chains within 10% | as stated | 8 chains of 1,511 and 1,512 flops, one lockup latch; shift simulation passes | `make check-scan`, `make scan-shift` |
 | clock gating on the tracker and queues | present | 83 ICGs, every tracker entry and queue | `make check-gates` |
-| clock tree budget of the plan | skew 117.6 ps, insertion 588 ps | `core_clk` 97.0 ps and 442.5 ps, `hclk` 3.1 ps and 391.5 ps at SS | `make check-tree` |
+| clock tree budget of the plan | skew 117.6 ps, insertion 588 ps | `core_clk` 93.3 ps and 440.8 ps, `hclk` 4.1 ps and 401.9 ps at SS | `make check-tree` |
 | coverage of lines and branches | at least 90% | 99.76% and 99.69% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 16 of 20 (`2982843`; 15 of 20 at `effd0c7`) | sign-off mutants |
 
@@ -95,20 +97,22 @@ queues and forwarding are larger than the plan estimated. The run record
 
 ## What is open
 
-- Slew: 72 pins over the 320 ps limit (381 ps at worst) in the rerun above;
-  the fix of commit `c9019c2` is untried.
-- Hold at FF came out at 4.9 ps in the rerun, where the ECO aims at 8 ps on
-  its estimate of the new wires.
-- The closure of the new grid and margins: one `make signoff` at one commit
-  from a clean checkout to SIGNOFF PASS in func, mbist and shift, with the
-  lock compared, the own checks, the scan shift simulation and the four-state
-  reset check, and then release 1.0 (`signoff run --release`, hand-off views
-  from that database, tag `v1.0`). The hand-off views, their read-back and
-  the integration notes are ready for it; their figures are still those of
-  the second release run.
-- The landing check takes 18 to 19 minutes in rehearsal from a fresh clone
-  (run record *Landing check time*), 11 of them in global placement, whose
-  time varies most with the load of the machine.
+- Setup at SS: -5.9 ps in func and mbist on four endpoints in the closure
+  run at `6ed0695` (pending row); the change of commit `ed3389e` passed on
+  that run's database by hand, and has not been through a clean run.
+- The closure of the new grid and margins: one `make signoff` at this
+  commit from a clean checkout to SIGNOFF PASS, and then release 1.0
+  (`signoff run --release`, hand-off views from that database, integration
+  notes from its figures, tag `v1.0`). The hand-off views were written from
+  the closure run's database and read back (`HANDOFF CHECK PASS`).
+- The retry of the ECO's router after a stop on a pin without access point
+  (`DRT-1231`, LF-13) has not been called on a real stop: the closure run's
+  ECO routed without it. Each detailed route of the block takes 30 to 35 GB,
+  so on this machine's 47 GB only one runs at a time.
+- The landing check takes 18 to 23 minutes in rehearsal from a fresh clone
+  (run record *Landing check time*; 1,364 s at commit `ed3389e` with a
+  sign-off run beside it), 11 of them in global placement, whose time
+  varies most with the load of the machine.
 - The hand-off SPEF of both corners is the one typical extraction that the
   kit's rules allow, and the hand-off Liberty models the functional mode
   only. The scan description is in a format of the project's own, which no
@@ -197,10 +201,11 @@ and SPEF at SS and FF, netlist, SDC of each mode and the scan description under
 `signoff run` in all three modes, the own checks (`make own-checks`: SLVT
 share, clock gates, clock tree skew and insertion delay, scan chains), the
 scan shift simulation of the final netlist (`make scan-shift`) and the
-four-state reset check. In the second release run the flow took 4 hours 2 minutes on 6 and 8
-threads (83 minutes of it detailed routing and 44 the ECO's reroute, at a
-peak of 36 GB), with two landing check rehearsals beside it for its first 2
-hours, and the sign-off run 38 minutes on 8; it runs outside CI.
+four-state reset check. In the closure run at commit `6ed0695` the flow
+took 3 hours 6 minutes on 6 and 8 threads (68 minutes of it detailed
+routing and 35 the ECO's reroute, at a peak of 37 GB), the sign-off run 25
+minutes on 8 jobs and the own checks, scan shift and reset check 7 more;
+it runs outside CI.
 
 Each own check has been seen to fail on a planted fault: `make check-bad`
 (a database with 30% SLVT cells, a queue off its clock gate, twelve buffers in
