@@ -33,7 +33,9 @@ set_output_delay {*}$core_side -max 590 $east_outputs
 set_output_delay {*}$core_side -min 0 $east_outputs
 
 # North edge: AHB-Lite slave on hclk
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+# hresetn is released synchronously to hclk and is the hclk logic's synchronous reset, so it takes
+# the budget of the other AHB-Lite inputs.
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_input_delay {*}$ahb_side -max 1250 $ahb_inputs
 set_input_delay {*}$ahb_side -min 0 $ahb_inputs
@@ -48,13 +50,12 @@ set_input_delay {*}$core_side -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_side -max 588 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_side -min 0 [get_ports {scan_out[*]}]
 
-# Resets
-# core_rst_n and hresetn are asynchronous to both clocks. With test_mode low each reaches only the
-# first stage of its reset synchronizer, so it is bounded by one core_clk period without a hold check.
-# The zero input delay on each port's own clock only gives the bound a start point.
-set reset_ports [get_ports {core_rst_n hresetn}]
-set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_input_delay 0 -clock hclk [get_ports hresetn]
+# Core reset
+# core_rst_n is asynchronous to both clocks. With test_mode low it reaches only the first stage of
+# its reset synchronizer, so it is bounded by one core_clk period without a hold check. The zero
+# input delay on core_clk only gives the bound a start point.
+set reset_ports [get_ports core_rst_n]
+set_input_delay 0 -clock core_clk $reset_ports
 set_max_delay 1176 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 

@@ -14,6 +14,7 @@ module bank_pipeline
   input  logic rst,
   input  logic scan_enable,
   input  logic bist_active,
+  input  logic bist_hold,
   input  logic [2:0] cfg_wq_threshold,
   input  logic cfg_parity_enable,
 
@@ -104,6 +105,8 @@ module bank_pipeline
   logic [WAYS-1:0] dc_tag_error;
   logic rd_valid;
   logic dc_valid;
+  logic rd_held;
+  logic dc_held;
 
   assign rd_valid = |rd_source;
   assign dc_valid = |dc_source;
@@ -178,11 +181,14 @@ module bank_pipeline
     assign mem_addr[m] = ({8{read[m]}} & read_set) | ({8{drained[m]}} & drain_set[m]);
   end
 
+  // A lookup granted while the BIST hold is set records no back-pointer, see DC.
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_source <= '0;
+      rd_held <= 1'b0;
     end else begin
       rd_source <= grant & ~cancel;
+      rd_held <= bist_hold;
     end
   end
 
@@ -240,8 +246,10 @@ module bank_pipeline
   always_ff @(posedge clk) begin
     if (rst) begin
       dc_source <= '0;
+      dc_held <= 1'b0;
     end else begin
       dc_source <= rd_source;
+      dc_held <= rd_held;
     end
   end
 
@@ -380,6 +388,16 @@ module bank_pipeline
   assign remove = probe_invalidate | (is_eviction & hit) | (lookup_request & shared_own);
   assign fill_install = is_fill & fill_accept;
 
+  // The BIST run clears every back-pointer, so a fill or replay looked up while the hold is set
+  // records none and back-invalidates each L1 copy it would have recorded: the requester's and a
+  // merged waiter's for a fill, the requester's for a replay hit. Requests and probes are not
+  // granted while the hold is set.
+  logic held_fill;
+  logic held_hit;
+
+  assign held_fill = fill_install & dc_held;
+  assign held_hit = request_hit & dc_held;
+
   // new tag way
   logic [TAG_WAY_BITS-1:0] way_new;
   logic [TAG_WAY_BITS-1:0] way_fill;
@@ -414,7 +432,7 @@ module bank_pipeline
 
     always_comb begin
       value = pointer[k];
-      if (remove) begin
+      if (remove | held_fill) begin
         value = '0;
       end else if (fill_install) begin
         if (fill_l1 == 1'(k)) begin
@@ -426,7 +444,9 @@ module bank_pipeline
         end
       end else if (request_hit) begin
         if (dc_lookup.l1 == 1'(k)) begin
-          if (move_own) begin
+          if (dc_held) begin
+            value = '0;
+          end else if (move_own) begin
             value = {~^dc_lookup.synonym, dc_lookup.synonym, 1'b1};
           end
         end else if (take_other) begin
@@ -493,18 +513,34 @@ module bank_pipeline
   assign wq_tag = tag_word;
   assign wq_bp = bp_word;
 
-  // back-invalidate: one message names both L1s at the synonym each holds
+  // back-invalidate: one message names both L1s at the synonym each holds, or, for a lookup
+  // under the BIST hold, at the synonym that the lookup gives it
   logic [1:0] binv_present;
+  logic [1:0][1:0] binv_synonym;
   logic binv_downgrade;
 
   always_comb begin
     binv_present = '0;
+    binv_synonym = holder;
     if (remove | probe_downgrade) begin
       binv_present = present;
+    end else if (held_fill) begin
+      for (int k = 0; k < 2; k++) begin
+        if (fill_l1 == 1'(k)) begin
+          binv_present[k] = 1'b1;
+          binv_synonym[k] = fill_synonym;
+        end else begin
+          binv_present[k] = fill_waiter;
+          binv_synonym[k] = fill_waiter_synonym;
+        end
+      end
     end else if (request_hit) begin
       for (int k = 0; k < 2; k++) begin
         if (dc_lookup.l1 == 1'(k)) begin
-          binv_present[k] = own_present & (own_holder != dc_lookup.synonym);
+          binv_present[k] = dc_held | (own_present & (own_holder != dc_lookup.synonym));
+          if (dc_held) begin
+            binv_synonym[k] = dc_lookup.synonym;
+          end
         end else begin
           binv_present[k] = take_other;
         end
@@ -515,8 +551,8 @@ module bank_pipeline
   assign binv_downgrade = probe_downgrade;
   assign binv_push = |binv_present;
   assign binv_data = {binv_downgrade,
-                      binv_present[1] ? holder[1] : 2'd0, binv_present[1],
-                      binv_present[0] ? holder[0] : 2'd0, binv_present[0],
+                      binv_present[1] ? binv_synonym[1] : 2'd0, binv_present[1],
+                      binv_present[0] ? binv_synonym[0] : 2'd0, binv_present[0],
                       dc_lookup.line};
 
   // result
@@ -543,7 +579,7 @@ module bank_pipeline
 
   // reservations not used
   assign result_release = (is_request | is_replay) & ~result_push;
-  assign binv_release = (is_request | is_replay | is_probe | is_eviction) & ~binv_push;
+  assign binv_release = (is_request | is_replay | is_probe | is_eviction | (is_fill & dc_held)) & ~binv_push;
 
   // completions
   assign probe_done = is_probe;

@@ -227,20 +227,21 @@ module resolver_core
   logic [BINV_QUEUE_DEPTH:1] binv_room;
   logic [1:0] binv_ahead_probe;
   logic [1:0] binv_ahead_request;
-  logic eviction_waiting;
+  logic replacement_binv;
   logic probe_waiting;
   logic [SOURCES-1:0] offer;
 
-  assign eviction_waiting = replacement_valid & ~replacement_fill;
+  // An eviction takes a back-invalidate slot, and so does a fill while the BIST hold is set.
+  assign replacement_binv = replacement_valid & (~replacement_fill | bist_hold);
   assign probe_waiting = probe_valid & ~bist_hold;
-  assign binv_ahead_probe = {1'b0, eviction_waiting} + {1'b0, replay_valid};
+  assign binv_ahead_probe = {1'b0, replacement_binv} + {1'b0, replay_valid};
   assign binv_ahead_request = binv_ahead_probe + {1'b0, probe_waiting};
 
   // Up to four heads can be granted in one cycle. Each head counts the slots that the heads above
   // it in priority may take, whether or not they are granted, so the check needs no grant. Bit k
   // of a room vector is set while at least k slots are neither queued nor reserved.
-  assign offer[SRC_REPLACEMENT] = replacement_valid & (replacement_fill | binv_room[1]);
-  assign offer[SRC_REPLAY] = replay_valid & result_room[1] & binv_room[1 + int'(eviction_waiting)];
+  assign offer[SRC_REPLACEMENT] = replacement_valid & ((replacement_fill & ~bist_hold) | binv_room[1]);
+  assign offer[SRC_REPLAY] = replay_valid & result_room[1] & binv_room[1 + int'(replacement_binv)];
   assign offer[SRC_PROBE] = probe_waiting & binv_room[1 + int'(binv_ahead_probe)];
   assign offer[SRC_REQUEST] = request_valid
                             & ~bist_hold
@@ -296,6 +297,7 @@ module resolver_core
       .rst(rst),
       .scan_enable(scan_enable),
       .bist_active(banks_closed),
+      .bist_hold(bist_hold),
       .cfg_wq_threshold(cfg_wq_threshold),
       .cfg_parity_enable(cfg_parity_enable),
       .offer(offer),
@@ -423,7 +425,7 @@ module resolver_core
   logic request_popped;
   logic replay_popped;
   logic probe_popped;
-  logic eviction_popped;
+  logic replacement_binv_popped;
   logic [2:0] result_down;
   logic [2:0] binv_down;
   logic [2:0] result_up;
@@ -436,17 +438,17 @@ module resolver_core
       request_popped <= 1'b0;
       replay_popped <= 1'b0;
       probe_popped <= 1'b0;
-      eviction_popped <= 1'b0;
+      replacement_binv_popped <= 1'b0;
     end else begin
       request_popped <= request_pop;
       replay_popped <= replay_pop;
       probe_popped <= probe_pop;
-      eviction_popped <= replacement_pop & ~replacement_fill;
+      replacement_binv_popped <= replacement_pop & (~replacement_fill | bist_hold);
     end
   end
 
   assign result_down = 3'(request_popped) + 3'(replay_popped);
-  assign binv_down = 3'(request_popped) + 3'(replay_popped) + 3'(probe_popped) + 3'(eviction_popped);
+  assign binv_down = 3'(request_popped) + 3'(replay_popped) + 3'(probe_popped) + 3'(replacement_binv_popped);
 
   always_comb begin
     result_room = '0;

@@ -117,12 +117,10 @@ module synonym_resolver #(
     .rst(core_rst)
   );
 
-  reset_sync u_ahb_reset (
-    .clk(hclk),
-    .rst_pin_n(hresetn),
-    .test_mode(test_mode),
-    .rst(ahb_rst)
-  );
+  // The AHB-Lite reset is released synchronously to hclk, so the hclk logic takes the pin as its
+  // synchronous reset and leaves reset on the first edge that samples it high, where a master may
+  // already start a transfer.
+  assign ahb_rst = ~hresetn;
 
   // core
   resolver_core #(

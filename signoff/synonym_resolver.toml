@@ -82,12 +82,6 @@ to = ["u_core_reset.first_stage"]
 reason = "the core reset pin passes its own two-flop synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_ahb_reset.first_stage"]
-reason = "the AHB-Lite reset pin passes its own two-flop synchronizer"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_register_cdc.request_word"]
 to = ["u_register_cdc.dst_request"]
