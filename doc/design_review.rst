@@ -374,3 +374,48 @@ These were found after the reviews, while the block was taken to layout.
      - by hand on the closure run's database: setup -5.9 to +6.3 ps at SS,
        hold unchanged, sign-off passed there (lock not compared); open until
        a closure run signs off
+   * - LF-15
+     - A miss outstanding at a BIST start finishes in the drain: the fill is
+       looked up under the hold, installs the line and sets the requester's
+       back-pointer, and so do a merged waiter and a replay parked on the
+       entry. The March then clears those back-pointers while the L1s hold
+       the lines, so a later miss of that L1 under another synonym leaves
+       two copies, and a probe-invalidate misses the first.
+     - serious
+     - A fill or replay granted while the hold is set records no
+       back-pointer and back-invalidates each L1 copy it would have
+       recorded; a fill under the hold reserves a back-invalidate slot.
+       Software starts BIST only while the L1s hold no line and wait for no
+       result (interface, BIST).
+     - ``+test=bist_drain`` (the miss, the start, the fill in the drain,
+       the run and a miss under another synonym) and ``+test=mbist``
+       (fills and a parked replay in the drain); both fail on the RTL
+       before the fix
+     - passes in the bench
+   * - LF-16
+     - The AHB-Lite slave left reset two ``hclk`` edges after ``hresetn``
+       rose, behind its synchronizer, and completed a transfer in the first
+       cycle after the release with OKAY and dropped it: a CONFIG write was
+       lost and an ID read returned zero.
+     - serious
+     - The hclk logic takes ``hresetn`` as its synchronous reset, since the
+       pin is released synchronously to ``hclk``, and the pin gets the
+       AHB-Lite input budget. The first core-domain access after
+       ``hresetn`` takes at least 17 data cycles more than one on an idle
+       crossing, against 19 before.
+     - ``+test=ahb_reset`` (an ID read, a REQUESTS read and a CONFIG write
+       in the first cycle after the release); it fails on the RTL before
+       the fix
+     - passes in the bench
+   * - LF-17
+     - The request run's stream never sent a request for a line that the
+       other L1 had outstanding, so it never met the banks' same-line hold.
+       With both L1s free to ask for one line, a second request waits at the
+       head of the request queue for up to two cycles while the first is in
+       RD or DC, and at one request a cycle those cycles are not won back.
+     - minor
+     - None in the RTL. The request run's stream now leaves out only a
+       second request from one L1 to a line it has outstanding, over 20,000
+       cycles, and the figure is a listed miss.
+     - ``+test=requests``, sign-off goal on its figure
+     - open: 0.9981 lookups a cycle against at least 1.0 (pending row)

@@ -87,9 +87,11 @@ synchronized inside the block, and the block takes no request or message
 until its 256-cycle sweep after the release is done.
 
 ``hresetn`` resets only the AHB-Lite slave and ``CONFIG``. It should come from
-the fabric reset that also resets the AHB-Lite master driving the block, so
-that no transfer is presented while the slave is in reset. The core side keeps
-running through it.
+the fabric reset that also resets the AHB-Lite master driving the block. The
+slave takes the pin as its synchronous reset and takes a transfer in the first
+cycle after the release. The core side keeps running through it. Each reset
+pin must stay low for at least two rising edges of its own clock, with that
+clock running, as the interface's Reset section gives.
 
 BIST
 ----
@@ -99,11 +101,14 @@ after flushing both L1s. From the start write to the end of the run the block
 looks up no new L1 request and no probe. Both are still taken into their
 input queues while there is room or credit, and wait there for the end of
 the run. Until its tracker, pipeline and queues are empty it keeps taking
-evictions and fills, and only then does the run begin. The mesh stop must
+evictions and fills, and only then does the run begin. A fill or replay in
+that drain back-invalidates the L1 copies it delivers, so an L1 with a miss
+outstanding at the start sees a back-invalidate for that line and asks again
+after the run (interface, BIST). The mesh stop must
 keep delivering fills while it waits for probe credits. Start, status and
 results are reached through the AHB-Lite registers ``BIST_CTRL``,
 ``STATUS``, ``BIST_FAIL`` and ``BIST_CYCLES``. A run of March C- over the 16
-macros takes 2,591 ``core_clk`` cycles from the start write to the end
+macros takes 2,593 ``core_clk`` cycles from the start write to the end
 (bench run ``test=mbist``).
 
 Clocks
@@ -116,6 +121,10 @@ pin              frequency    source
 ``hclk``         400 MHz      the fabric clock, asynchronous to ``core_clk``
 both, in shift   100 MHz      one tester clock driving both pins
 ===============  ===========  ===========================================================
+
+``hclk`` may run slower than 400 MHz, at any phase to ``core_clk``, and may
+stop once ``hresetn`` has been low for four of its rising edges before
+``core_rst_n`` rises; the interface's Reset section gives these limits.
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, so the chip clock tree balances that point against the registers

@@ -273,7 +273,9 @@ waits for older ones, because an L1 may hold the line under an earlier
 back-invalidate that has not left yet. Class 0 credits return in
 probe arrival order, so the mesh stop reads the n-th class 0 credit after the
 initial eight as the completion of its n-th probe. Class 1 credits also
-return in arrival order. Class 1 never waits behind class 0.
+return in arrival order. Class 1 never waits behind class 0. A credit returns
+no earlier than the cycle after the last back-invalidate it waits for has
+been accepted.
 
 Probe status
 ^^^^^^^^^^^^
@@ -389,9 +391,10 @@ among themselves. These orders also hold:
 * a request merged into an entry, or parked on it, is looked up after the
   miss that allocated it.
 
-Between a request and a probe or eviction of the same line that are both
-waiting in the block, the order is free, and the outcome is that of one of
-the two orders. Lookups of different lines never affect each other's
+Between a request and a probe, eviction or arrived fill of the same line that
+are all waiting in the block, and between a probe and an eviction of its line
+or a fill of its line that arrives after it, the order is free, and the
+outcome is that of one of the orders. Lookups of different lines never affect each other's
 outcome. Results leave in the order in which their lookups finish, which for
 requests of different banks need not be the arrival order. Each lookup's
 result and back-invalidate enter their queues in the same cycle.
@@ -420,27 +423,35 @@ cycle and the east input one message a cycle.
 Reset
 -----
 
-While ``core_rst_n`` is low, and until the array sweep that follows it ends,
-``l1_req_ready``, ``l1_binv_valid``, ``ms_rsp_valid`` and ``ms_snp_credit``
-are low, and ``l1_req_valid`` and ``ms_snp_valid`` are ignored. The sweep
+Each reset pin must stay low for at least two rising edges of its own clock,
+with that clock running. The ports may still transfer at the first three
+``core_clk`` rising edges after ``core_rst_n`` falls, and the reset discards
+what they take. From the fourth edge they are quiet: until the array sweep
+that follows the release ends, ``l1_req_ready``, ``l1_binv_valid``,
+``ms_rsp_valid`` and ``ms_snp_credit`` are low, and ``l1_req_valid`` and
+``ms_snp_valid`` are ignored. The sweep
 writes the invalid word (all zeros) into every word of all 16 macros, which
 takes 256 cycles after the reset is synchronized. The block then returns its
 eight credits of each class over eight cycles, and raises ``l1_req_ready`` in
 the cycle after the last of them. A core reset therefore empties the tags, the
 back-pointers, the tracker and every queue. Results, back-invalidates and
 credits owed before the reset are never sent. The core domain's copy of
-``CONFIG`` returns to its default in reset, and the slave sends the register's
-current value again before the sweep ends.
+``CONFIG`` returns to its default in reset, and while ``hclk`` runs and
+``hresetn`` is high the slave sends the register's current value again before
+the sweep ends.
 
 ``hresetn`` alone resets the AHB-Lite slave and the configuration register.
 The core domain receives the default configuration once the slave leaves
 reset, and its counters and BIST status are kept. The fabric releases
-``hresetn`` synchronously to ``hclk``, as AHB-Lite requires. The slave's own
-reset follows two ``hclk`` edges later, and a transfer whose address phase
-falls before then is ignored and sees OKAY. The first transfer that the slave
-takes therefore has its address phase in the third ``hclk`` cycle after
-``hresetn`` rises. The same holds for ``core_rst_n``, whose end the ports show
-by ``l1_req_ready`` and the returned credits.
+``hresetn`` synchronously to ``hclk``, as AHB-Lite requires, and the slave
+takes the pin as its synchronous reset: it leaves reset on the first ``hclk``
+edge that samples ``hresetn`` high, so a transfer whose address phase is the
+first cycle after the release takes effect.
+
+``hclk`` may run at any frequency up to 400 MHz, at any phase to
+``core_clk``. It must run for at least four rising edges with ``hresetn`` low
+before ``core_rst_n`` rises. After that it may stop while ``hresetn`` stays
+low, and the core domain then uses the default ``CONFIG``.
 
 AHB-Lite registers
 ------------------
@@ -456,8 +467,11 @@ with none in flight, and that count starts at zero when the slave leaves
 reset, so that an acknowledge from before a reset of either side never
 answers a new access. After ``hresetn`` the slave first sends the ``CONFIG``
 default across, so the first core-domain access after ``hresetn`` waits for
-two such counts and that handshake before its own: in the bench's timing it
-takes at least 19 data cycles more than one on an idle crossing.
+the rest of two such counts and that handshake before its own: in the bench's
+timing it takes at least 17 data cycles more than one on an idle crossing. A
+core-domain access that is crossing when a core reset takes effect ends with
+ERROR, or with OKAY if the core domain answered it first. A read then returns
+a value from before the reset.
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +494,8 @@ takes at least 19 data cycles more than one on an idle crossing.
      - [2:0] write queue drain threshold (1 to 6, default 5; 0 acts as 1
        and 7 as 6, and both read as written), [8] parity check enable
        (default 1), [16]
-       event counter enable (default 1)
+       event counter enable (default 1). Other bits read as zero and
+       ignore writes.
    * - 0x008
      - ``STATUS``
      - core
@@ -532,8 +547,9 @@ takes at least 19 data cycles more than one on an idle crossing.
      - [15:0] core cycles from the start write's arrival in the core domain
        to the end of the last run
 
-Counters count only while ``CONFIG[16]`` is set, and a core reset clears
-them, as it clears ``ERRORS`` and the BIST results.
+``REQUESTS``, ``PROBES``, ``MISSES`` and ``BACKINVS`` count only while
+``CONFIG[16]`` is set. ``ERRORS`` counts whatever ``CONFIG`` holds. A core
+reset clears the counters, as it clears ``ERRORS`` and the BIST results.
 
 BIST
 ----
@@ -541,7 +557,13 @@ BIST
 A write of 1 to ``BIST_CTRL`` is carried to the core domain as a pulse.
 The block then starts no lookup for a new L1 request or probe, but keeps
 looking up evictions, fills and replays until the banks, the write queues,
-the tracker and the result and back-invalidate queues are empty. Requests and
+the tracker and the result and back-invalidate queues are empty. Since the
+run clears every back-pointer, a fill or replay looked up then records none,
+and back-invalidates (kind invalidate) each L1 copy that it would have
+recorded: the requester's and a merged waiter's for a fill, the requester's
+for a replay that hits. Under the L1 rule of the integration notes the L1
+discards that data and asks again, and the request waits for the end of the
+run. Requests and
 probes that arrive meanwhile are still taken into their input queues while
 there is room (``l1_req_ready``) or credit, and wait there for the end of the
 run. An eviction that arrives during the run waits in its queue too.
@@ -554,6 +576,10 @@ ignored. ``BIST_CYCLES`` stops at 0xFFFF, and the wait for an empty pipeline
 has no time-out. ``hresetn`` does not stop a run. A core reset does, and its sweep
 leaves the arrays invalid.
 
-Software must start BIST only while the L1s hold no line, at boot or after
-flushing them, because the run clears every back-pointer. The mesh stop must
-keep delivering fills while it waits for probe credits.
+Software must start BIST only while the L1s hold no line and have no
+request without its result, at boot or after flushing them, and the L1s must
+send no request until the start write has completed, because the run clears
+every back-pointer and a hit looked up before the hold delivers a line that
+the block no longer tracks. Misses outstanding at the start finish in the
+drain as given above. The mesh stop must keep delivering fills while it waits
+for probe credits.

@@ -79,7 +79,10 @@ total      2,564   ``BIST_CYCLES`` = 0x0A04
 
 The bench run ``+test=mbist`` (seed 1) in the sign-off bench check at commit
 ``a72b6bf`` printed ``BIST_CYCLES 2564`` and the figure
-``mbist_cycles 2591``. The figure is taken by the testbench from the end of
+``mbist_cycles 2591``; with the RTL of commit ``98a43e8``, whose AHB-Lite
+slave leaves reset two ``hclk`` edges earlier, the same run prints
+``BIST_CYCLES 2564`` and ``mbist_cycles 2593``, and the table below, traced at
+``a72b6bf``, was not traced again. The figure is taken by the testbench from the end of
 the ``BIST_CTRL`` write on AHB-Lite to the end of the ``STATUS`` read that
 sees done. It therefore also holds part of the register crossing and the
 polling:
@@ -155,7 +158,10 @@ busy), sends clear to the collars and clears done, pass, ``BIST_FAIL`` and
 ``BIST_CYCLES``. A start that arrives while a run is in progress is ignored.
 
 The hold closes admission to new request and probe lookups. Evictions, fills
-and replays are still admitted to let outstanding misses finish. The
+and replays are still admitted to let outstanding misses finish, and each
+bank marks a lookup granted under the hold so that a fill or replay records
+no back-pointer and back-invalidates the L1 copies it delivers (interface,
+BIST); a fill under the hold reserves a back-invalidate slot for that. The
 controller then waits until the core reports its pipeline idle for a whole
 cycle, which requires all of the following:
 
@@ -170,8 +176,8 @@ back-invalidates must be accepted at the pins. When the flags are latched at
 the end of the run, the hold drops in the same cycle as done is set and
 admission reopens. Requests and probes waiting in their input queues stay
 there until then, and are looked up against the cleared arrays afterwards.
-Because the run clears every back-pointer, it may only be started while the
-L1s hold no line, at boot or after flushing them.
+Because the run clears every back-pointer, it may only be started under the
+conditions that the interface's BIST section gives.
 
 Registers
 ---------

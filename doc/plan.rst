@@ -221,7 +221,11 @@ Throughput
 ----------
 
 Each bank does one lookup a cycle and the request input takes one request a
-cycle, so requests at random banks sustain one lookup a cycle. The
+cycle, so requests at random banks sustain one lookup a cycle, except where
+both L1s ask for one line within two cycles: the second waits at the head of
+the request queue while the first is in RD or DC, and the request run
+measures 0.9981 lookups a cycle on a stream that allows this (design review
+LF-17). The
 back-pointer write of a first-touch hit needs a cycle in which its macro is
 not read. A stream of first-touch hits from one L1 to one bank reads that
 L1's back-pointer macro in each lookup, so each write drains in a cycle that
@@ -288,8 +292,11 @@ by a request and acknowledge handshake with held data, and register reads
 and the BIST start and error clear commands cross the same way. Each crossing
 goes through a handshake or a two-flop synchronizer behind its wrapper. All
 flops reset synchronously, because the ASAP7 scan flops have no asynchronous
-reset. Each reset pin passes a two-flop synchronizer on its clock, and
-``test_mode`` selects the pin directly. The clock gate wrapper ORs the
+reset. ``core_rst_n`` passes a two-flop synchronizer on ``core_clk``, and
+``test_mode`` selects the pin directly. ``hresetn`` is released synchronously
+to ``hclk``, as AHB-Lite requires, and is the hclk logic's synchronous reset
+without a synchronizer, so that the slave takes a transfer in the first cycle
+after the release. The clock gate wrapper ORs the
 synchronized reset into its enable, so that gated flops see their reset.
 
 Core reset alone
@@ -319,8 +326,9 @@ software last wrote. The counters, ``ERRORS`` and the BIST results are cleared.
 AHB-Lite reset alone
 ^^^^^^^^^^^^^^^^^^^^
 
-``hresetn`` alone resets the slave and ``CONFIG``. Once the slave leaves
-reset, it sends the default configuration to the core domain. The core domain
+``hresetn`` alone resets the slave and ``CONFIG``. The slave leaves reset on
+the first ``hclk`` edge that samples the pin high, and then sends the default
+configuration to the core domain. The core domain
 keeps running, and its counters and BIST status are kept. A BIST run in
 progress carries on, because its start reached the core domain as a pulse.
 

@@ -157,7 +157,9 @@ package reference_model_pkg;
     endfunction
 
     // request lookup; entry_open marks a miss whose entry the block picks
-    function expect_t request(logic l1, logic [2:0] opcode, logic [1:0] q, output logic parked);
+    // held: looked up while the BIST hold is set (interface, BIST), so the hit records no back-pointer
+    // for the requester and back-invalidates the copy it delivers
+    function expect_t request(logic l1, logic [2:0] opcode, logic [1:0] q, output logic parked, input logic held = 0);
       expect_t outcome = '{default: '0};
       logic own = (opcode == OP_OWN);
       logic [1:0] binv_present = 0;
@@ -206,12 +208,19 @@ package reference_model_pkg;
       // hit
       if (resident) begin
         new_state = (own && state == ST_EXCLUSIVE) ? ST_MODIFIED : state;
-        if (present[l1] && synonym[l1] != q) begin
+        if (held) begin
           binv_present[l1] = 1;
-          binv_synonym[l1] = synonym[l1];
+          binv_synonym[l1] = q;
+          present[l1] = 0;
+          synonym[l1] = 0;
+        end else begin
+          if (present[l1] && synonym[l1] != q) begin
+            binv_present[l1] = 1;
+            binv_synonym[l1] = synonym[l1];
+          end
+          present[l1] = 1;
+          synonym[l1] = q;
         end
-        present[l1] = 1;
-        synonym[l1] = q;
         if (own && present[!l1]) begin
           binv_present[!l1] = 1;
           binv_synonym[!l1] = synonym[!l1];
@@ -251,17 +260,35 @@ package reference_model_pkg;
       waiter_synonym = 0;
     endfunction
 
-    // fill install; returns 0 when the fill is dropped
-    function logic fill(logic [2:0] fill_way_in, logic [2:0] fill_state_in, int fill_entry_in);
+    // fill install; returns 0 when the fill is dropped. A fill looked up while the BIST hold is set
+    // records no back-pointer and owes one back-invalidate naming the requester and a merged waiter
+    // at their synonyms (held_binv).
+    function logic fill(logic [2:0] fill_way_in, logic [2:0] fill_state_in, int fill_entry_in, input logic held,
+                        output logic [BINV_BITS-1:0] held_binv);
+      held_binv = '0;
       if (!allocated || entry != fill_entry_in) return 0;
       resident = 1;
       way = fill_way_in;
       state = fill_state_in;
-      present[owner] = 1;
-      synonym[owner] = owner_synonym;
-      if (waiter) begin
-        present[!owner] = 1;
-        synonym[!owner] = waiter_synonym;
+      if (held) begin
+        held_binv[37:0] = line;
+        held_binv[38 + 3 * owner] = 1;
+        held_binv[40 + 3 * owner -: 2] = owner_synonym;
+        if (waiter) begin
+          held_binv[38 + 3 * !owner] = 1;
+          held_binv[40 + 3 * !owner -: 2] = waiter_synonym;
+        end
+        held_binv[44] = BINV_INVALIDATE;
+        present = 0;
+        synonym[0] = 0;
+        synonym[1] = 0;
+      end else begin
+        present[owner] = 1;
+        synonym[owner] = owner_synonym;
+        if (waiter) begin
+          present[!owner] = 1;
+          synonym[!owner] = waiter_synonym;
+        end
       end
       allocated = 0;
       last_entry = entry;
@@ -318,6 +345,10 @@ package reference_model_pkg;
 
     line_state lines [line_t];
 
+    // Set by the bench from a BIST start until the run has ended, for the fills and replays that it
+    // lets the block look up meanwhile (interface, BIST)
+    logic bist_hold;
+
     // ways as the L2 holds them, kept for victim choice
     line_t way_line [1024][8];
     logic way_valid [1024][8];
@@ -362,6 +393,7 @@ package reference_model_pkg;
     function new();
       errors = 0;
       keep_going = 0;
+      bist_hold = 0;
       cycle = 0;
       context_name = "";
       clear();
@@ -417,6 +449,7 @@ package reference_model_pkg;
     // BIST leaves every word invalid
     function void clear_arrays();
       if (entry_line.size() != 0) error("tracker not empty at the end of BIST");
+      bist_hold = 0;
       foreach (lines[line]) begin
         lines[line].resident = 0;
         lines[line].state = ST_INVALID;
@@ -517,6 +550,7 @@ package reference_model_pkg;
     function void apply_fill(line_state state);
       line_state before_state = state.copy();
       logic installed;
+      logic [BINV_BITS-1:0] held_binv;
       if (!state.fill_pending) return;
       state.fill_pending = 0;
       applied_fills[state.fill_id] = 1;
@@ -535,11 +569,12 @@ package reference_model_pkg;
         end
       end
 
-      installed = state.fill(state.fill_way, state.fill_state, state.fill_entry);
+      installed = state.fill(state.fill_way, state.fill_state, state.fill_entry, bist_hold, held_binv);
       if (!installed) begin
         fills_dropped++;
         return;
       end
+      if (held_binv != '0) binv_owed(held_binv, "", 0);
       entry_line.delete(int'(state.fill_entry));
       track_way(before_state, state);
     endfunction
@@ -672,7 +707,7 @@ package reference_model_pkg;
       end
 
       before_state = state.copy();
-      want = state.request(l1, request.opcode, request.synonym, parked);
+      want = state.request(l1, request.opcode, request.synonym, parked, bist_hold);
       if (parked) begin
         error($sformatf("result %s for a request that must wait for the fill of entry %0d",
                         show_result(result), state.entry));

@@ -21,44 +21,44 @@ macros inside, and the lookup logic in the middle band and centre columns.
 The block is **not signed off at this commit**, and release 1.0 has not
 been made.
 
-The closure run, one `make signoff` at commit `6ed0695` in a fresh clone
+Commit `98a43e8` changed the RTL for two faults (design review LF-15 and
+LF-16, see *RTL freeze*), so the layout of every earlier run is of older RTL
+and a new `make signoff` of this RTL from a clean checkout is the next
+closure run. The request rate target is missed on the request run's stream
+(LF-17): 0.9981 lookups a cycle against at least 1.0, listed in
+`signoff/pending` under the sign-off's goal on that figure.
+
+The last closure run, one `make signoff` at commit `6ed0695` in a fresh clone
 beside the locked limits with an empty `build/` and `HOME`, reached GDS and
 the hand-off views in 3 hours 6 minutes and ended in `SIGNOFF FAIL
 synonym_resolver (not signed off): 28 passed; failed: slack` (run record
-*Closure run: make signoff at 6ed0695*, `runs/signoff_closure2.rst`). Setup
-at SS missed by 5.9 ps in func and mbist, on four endpoints behind hold
-buffers of the timing ECO. Every other check passed: the lock, the die area
-goal, electrical, hold in every mode at SS, TT and FF (+9.1 ps at FF in func
-and mbist, +9.0 ps in shift, above the 8 ps the plan keeps for the chip's
-flat timing), IR drop at the M8 supply pins (0.65% VDD, 0.67% VSS), power,
-DRC, LVS, routing (no signal above M7), equivalence, gate-level simulation,
-crossings, bench, coverage, mutants and the record; the own checks, the scan
-shift simulation and the four-state reset check passed in the same
-invocation. That miss stands in `signoff/pending` with its figure.
-
-Commit `ed3389e` changes the ECO for it (design review LF-14): an endpoint
-that meets hold takes a hold buffer only with 45 ps of setup slack, and the
-ECO's read-back stage swaps thresholds on the paths under 6 ps at SS on its
-own extraction. Run by hand on the closure run's ECO database, that stage
-took setup to +6.3 ps, and `signoff run` on the result, in a clone outside
-the lock's folder, ended in `SIGNOFF PASS` with the lock not compared. That
-is not a closure run; the next `make signoff` at this commit from a clean
-checkout is.
+*Closure run: make signoff at 6ed0695*, `runs/signoff_closure2.rst`): setup
+at SS missed by 5.9 ps in func and mbist on four endpoints behind hold
+buffers of the timing ECO, and every other check passed. Commit `ed3389e`
+changes the ECO for that miss (design review LF-14); run by hand on that
+run's ECO database it took setup to +6.3 ps, which is not a closure run.
+The pending setup row of that run was taken out for the next one.
 
 The last signed-off database is the one of the second release run (one
 `make signoff` at commit `effd0c7`, signed off at commit `1a65dce`). Its
 supply pins are the M6 straps, which the chip cannot reach (LF-4), and its
-hold margins rested on a figure of an earlier run (LF-5); the closure run
-fixes both in the flow. The targets table gives the closure run's sign-off
-figures (commit `6ed0695`), the bench and mutants from commit `2982843`, and
-the cell count from the sign-off's size check of the frozen RTL. Figures
-that rest on the SRAMs' typical-only timing view or on their stated power
-are estimates.
+hold margins rested on a figure of an earlier run (LF-5). The targets table
+gives the closure run's sign-off figures (commit `6ed0695`, older RTL), the
+bench figures of this commit, the mutants of commit `2982843`, and the cell
+count from the sign-off's size check of the RTL at `6ed0695`. Figures that
+rest on the SRAMs' typical-only timing view or on their stated power are
+estimates.
 
 ## RTL freeze
 
 The RTL is frozen at commit `fae49f7`. Later RTL changes need a reason from a
-report, a review or a failing test, and are listed here with it. The last
+report, a review or a failing test, and are listed here with it. Commit `98a43e8`
+changed it for two faults, each with a bench test that fails on the RTL
+before the change: a fill or replay looked up in the BIST drain records no
+back-pointer and back-invalidates the L1 copies it delivers (LF-15,
+`test=mbist`), and the hclk logic takes `hresetn` as its synchronous reset,
+so the AHB-Lite slave takes a transfer in the first cycle after the release
+(LF-16, `test=ahb_reset`). The last
 changes before the freeze, each with its reason, are in the run record
 *Scan chains and clock gate enables* and in the design review's *Faults found
 later* (LF-1 to LF-3).
@@ -67,12 +67,12 @@ later* (LF-1 to LF-3).
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| request lookups a cycle, requests alone | at least 1.0 | 1.000 | bench `test=requests` |
+| request lookups a cycle, requests alone | at least 1.0 | **0.9981** (miss; pending), `l1_req_ready` low in 37 of 20,000 cycles | bench `test=requests` |
 | mixed lookups a cycle, requests and probes saturated | at least 1.5 | 1.712 (miss share 0.064, victim share 0.193, fill latency 25) | bench `test=workload` |
 | request latency, west pins to east pins | at most 5 cycles | 4 (5 when the hit sends a back-invalidate) | bench `test=latency` |
 | snoop latency, east pins to west pins | at most 5 cycles | 4 | bench `test=latency` |
-| March C- on 16 macros through AHB-Lite | at most 6,000 cycles | 2,591 | bench `test=mbist` |
-| core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | **-5.9 ps** in func and mbist (4 endpoints; pending) | sign-off slack |
+| March C- on 16 macros through AHB-Lite | at most 6,000 cycles | 2,593 | bench `test=mbist` |
+| core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | **-5.9 ps** in func and mbist (4 endpoints, closure run at `6ed0695`) | sign-off slack |
 | fabric clock 400 MHz | slack at least 0 | met in func and mbist | sign-off slack |
 | scan shift 100 MHz, setup | slack at least 0 | +4,792 ps at SS | sign-off slack |
 | hold at SS and FF, func and mbist | slack at least 0 | +17.2 ps SS, +16.6 ps TT, +9.1 ps FF | sign-off slack |
@@ -97,14 +97,23 @@ queues and forwarding are larger than the plan estimated. The run record
 
 ## What is open
 
+- One core lookup a cycle: 0.9981 lookups a cycle in `test=requests`
+  (0.9975 to 0.9984 over seeds 1 to 4 of that run's stream), against at
+  least 1.0; `l1_req_ready` is low in 31 to 50 of the 20,000 cycles. The
+  stream sends one request a cycle from either L1 to random lines of a
+  preloaded working set, and leaves out only a second request from one L1 to
+  a line it has outstanding. When both L1s ask for one line a cycle or two
+  apart, the bank's same-line hold keeps the second at the head of the
+  request queue while the first is in RD or DC, up to two cycles, and at one
+  request a cycle the queue never wins them back. The miss stands in
+  `signoff/pending` under the goal on `bench_request_lookups_per_cycle`.
 - Setup at SS: -5.9 ps in func and mbist on four endpoints in the closure
-  run at `6ed0695` (pending row); the change of commit `ed3389e` passed on
-  that run's database by hand, and has not been through a clean run.
-- The closure of the new grid and margins: one `make signoff` at this
-  commit from a clean checkout to SIGNOFF PASS, and then release 1.0
-  (`signoff run --release`, hand-off views from that database, integration
-  notes from its figures, tag `v1.0`). The hand-off views were written from
-  the closure run's database and read back (`HANDOFF CHECK PASS`).
+  run at `6ed0695`; the change of commit `ed3389e` passed on that run's
+  database by hand, and has not been through a clean run.
+- The closure of this RTL, the new grid and the margins: one `make signoff`
+  at this commit from a clean checkout, and then release 1.0 (`signoff run
+  --release`, hand-off views from that database, integration notes from its
+  figures, tag `v1.0`), which needs nothing open.
 - The retry of the ECO's router after a stop on a pin without access point
   (`DRT-1231`, LF-13) has not been called on a real stop: the closure run's
   ECO routed without it. Each detailed route of the block takes 30 to 35 GB,
@@ -145,8 +154,13 @@ queues and forwarding are larger than the plan estimated. The run record
   an idle crossing.
 - A request stream that sends six requests in a row to one bank fills its
   write queue to the drain threshold and can hold `l1_req_ready` low for a
-  cycle, so the one-lookup-a-cycle figure holds for the bench's streams, not
-  for every stream.
+  cycle as well, a second cause of lost request cycles besides the
+  same-line hold above.
+- BIST may be started only while the L1s hold no line and wait for no
+  result, and the L1s send no request until the start write completes
+  (interface, BIST): a hit looked up before the hold rises records a
+  back-pointer that the March clears while the L1 receives the line. The
+  block does not check this.
 - After a tag parity miss and the refill, the L1 that held the line under
   its old synonym is no longer tracked, so a later access from it at another
   synonym can leave two synonym copies in one L1. This follows from the
