@@ -44,7 +44,7 @@ The last signed-off database is the one of the second release run (one
 supply pins are the M6 straps, which the chip cannot reach (LF-4), and its
 hold margins rested on a figure of an earlier run (LF-5). The targets table
 gives the closure run's sign-off figures (commit `6ed0695`, older RTL), the
-bench figures of this commit, the mutants of commit `2982843`, and the cell
+bench figures, coverage and mutants of commit `355a866`, and the cell
 count from the sign-off's size check of the RTL at `6ed0695`. Figures that
 rest on the SRAMs' typical-only timing view or on their stated power are
 estimates.
@@ -87,8 +87,8 @@ later* (LF-1 to LF-3).
 | full scan, eight chains within 10% | as stated | 8 chains of 1,511 and 1,512 flops, one lockup latch; shift simulation passes | `make check-scan`, `make scan-shift` |
 | clock gating on the tracker and queues | present | 83 ICGs, every tracker entry and queue | `make check-gates` |
 | clock tree budget of the plan | skew 117.6 ps, insertion 588 ps | `core_clk` 93.3 ps and 440.8 ps, `hclk` 4.1 ps and 401.9 ps at SS | `make check-tree` |
-| coverage of lines and branches | at least 90% | 99.76% and 99.69% | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 16 of 20 (`2982843`; 15 of 20 at `effd0c7`) | sign-off mutants |
+| coverage of lines and branches | at least 90% | 99.77% and 99.70% (`355a866`) | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 16 of 20 (`355a866`) | sign-off mutants |
 
 The size is over the plan. Sixteen tracker entries is the smallest that the
 specification allows, and the bank pipelines with their word-wide write
@@ -135,8 +135,9 @@ queues and forwarding are larger than the plan estimated. The run record
   already `BUFx24`; the worst register clock pin is 57.5 ps at TT in the
   sign-off run, within the 60 ps limit that the sign-off judges at TT.
 - Mutants pass their bars: 30 of 30, and 16 of 20 in control logic with two
-  proved equivalent, in `signoff run --only design,bench,coverage,mutants`
-  of commit `2982843` and in the landing check rehearsed at that commit. Four
+  proved equivalent, in `signoff run --only lock,design,bench,coverage,mutants`
+  of commit `355a866` (run record *Bench: BIST drain, AHB-Lite reset window
+  and request rate*), with the same survivors as at commit `2982843`. Four
   survivors have no test that catches them, and none can have one at the
   block's pins, as read from the RTL; the tool's equivalence proofs of them
   ended without a verdict at their 20 s CPU limit, so they are not proved. The BIST controller's drain condition
