@@ -59,6 +59,13 @@ modes = ["func", "mbist"]
 input_ns = [0.0, 0.588]
 output_ns = [0.0, 0.588]
 
+# hresetn is the AHB-Lite reset (HRESETn), released synchronously to hclk, and is the hclk logic's
+# synchronous reset: it takes the budget of the other AHB-Lite inputs
+[[timing.port]]
+name = "hresetn"
+modes = ["func", "mbist"]
+input_ns = [0.0, 1.25]
+
 # Scan shift at 10 ns: the tester's budget on every port
 [[timing.port]]
 name = "*"
