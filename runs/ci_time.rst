@@ -182,3 +182,11 @@ can miss a peak shorter than that.
 At commit ``ed3389e`` the landing check was rehearsed once more from a fresh
 clone with an empty ``HOME`` (``CI=true bash .ci/run``), beside a sign-off
 run of 6 jobs and a route picture export: 10 passed, 0 failed, 1,364 s.
+
+At commit ``355a866`` the rehearsal from a fresh clone with an empty ``HOME``
+failed one step: the early sign-off's sdc check found no port budget for
+``hresetn``, which had become a synchronous input with the AHB-Lite budget
+(9 passed, 1 failed, 1,155 s). With the budget added in the sign-off
+configuration, the rehearsal at ``15b3ae6`` passed: 10 passed, 0 failed,
+1,156 s, beside the closure run's clock tree and global route stages on 8
+threads.

@@ -119,8 +119,8 @@ queues and forwarding are larger than the plan estimated. The run record
   ECO routed without it. Each detailed route of the block takes 30 to 35 GB,
   so on this machine's 47 GB only one runs at a time.
 - The landing check takes 18 to 23 minutes in rehearsal from a fresh clone
-  (run record *Landing check time*; 1,364 s at commit `ed3389e` with a
-  sign-off run beside it), 11 of them in global placement, whose time
+  (run record *Landing check time*; 1,156 s at commit `15b3ae6` beside the
+  closure run's global route), 11 of them in global placement, whose time
   varies most with the load of the machine.
 - The hand-off SPEF of both corners is the one typical extraction that the
   kit's rules allow, and the hand-off Liberty models the functional mode
