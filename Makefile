@@ -59,6 +59,7 @@ $(eval $(call key_rule,shift_hold,$(ROUTE_SCRIPTS) flow/shift_hold.tcl $(SDC_FIL
 $(eval $(call key_rule,global_route,$(ROUTE_SCRIPTS) flow/global_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
 $(eval $(call key_rule,detail_route,$(ROUTE_SCRIPTS) flow/detail_route.tcl flow/eco_edits.tcl flow/eco_setup.tcl flow/eco_shift.tcl flow/extract.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
 $(eval $(call key_rule,eco,$(ROUTE_SCRIPTS) flow/eco.tcl flow/eco_setup.tcl flow/eco_shift.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
+$(eval $(call key_rule,eco_ties,flow/common.tcl flow/eco_ties.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call key_rule,final,flow/common.tcl flow/final.tcl flow/stream.sh,$(ROUTE_SETTINGS)))
 
 # With GRID_LATER=1, as in CI, a stage runs without its power grid checks, and check-grid follows
@@ -122,9 +123,12 @@ $(BUILD)/detail_route.odb: $(BUILD)/global_route.odb $(BUILD)/detail_route.key
 # this stage reads its database back with its own extraction.
 $(BUILD)/eco.odb: $(BUILD)/detail_route.odb $(BUILD)/eco.key
 	$(call ROUTE_RUN,eco)
+# Tie cells beside their loads, with a route of the changed nets
+$(BUILD)/eco_ties.odb: $(BUILD)/eco.odb $(BUILD)/eco_ties.key
+	$(call ROUTE_RUN,eco_ties)
 
 # Filler, final database, netlist, parasitics and GDS
-$(BUILD)/6_final.odb: $(if $(SKIP_CHAIN),,$(BUILD)/eco.odb) $(BUILD)/final.key
+$(BUILD)/6_final.odb: $(if $(SKIP_CHAIN),,$(BUILD)/eco_ties.odb) $(BUILD)/final.key
 	$(call ROUTE_RUN,final)
 	FLOW_HOME=$(FLOW_HOME) bash flow/stream.sh $(BUILD) > /dev/null || { tail -20 $(BUILD)/logs/stream.log; rm -f $@; exit 1; }
 
@@ -176,12 +180,13 @@ pin-table: $(if $(SKIP_CHAIN),,$(BUILD)/6_final.odb)
 	@mkdir -p $(BUILD)/reports
 	ODB=$(BUILD)/6_final.odb OUT=$(BUILD)/reports/pin_table.txt FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 2 flow/pin_table.tcl > $(BUILD)/logs/pin_table.log 2>&1 || { tail -5 $(BUILD)/logs/pin_table.log; exit 1; }
 
-.PHONY: cts shift_hold global_route detail_route eco final
+.PHONY: cts shift_hold global_route detail_route eco eco_ties final
 cts: $(BUILD)/cts.odb
 shift_hold: $(BUILD)/shift_hold.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/eco.odb
+eco_ties: $(BUILD)/eco_ties.odb
 final: $(BUILD)/6_final.odb
 
 # Timing of each mode at the slow corner
@@ -221,7 +226,7 @@ image: $(PLACED_ODB)
 	FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=$(BUILD)/$(PLACED).def -rd png_file=runs/placement.png -rd width=800 -r flow/image.py >> $(BUILD)/logs/image.log 2>&1
 
 # The routed block, or with ROUTED=global_route the block before detailed routing
-ROUTED ?= eco
+ROUTED ?= eco_ties
 .PHONY: route_image
 route_image: $(if $(SKIP_CHAIN),,$(BUILD)/$(ROUTED).odb)
 	STAGE=$(ROUTED) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/export_def.tcl > $(BUILD)/logs/route_image.log 2>&1

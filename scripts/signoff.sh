@@ -30,7 +30,9 @@ if [ $failed -gt 0 ]; then
   exit 1
 fi
 
-step signoff signoff run signoff/synonym_resolver.toml -j "$jobs"
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from this run's figures (signoff run --record), for a
+# run after a change that moves them; the file is then committed with the run's record.
+step signoff signoff run signoff/synonym_resolver.toml -j "$jobs" ${SIGNOFF_RECORD:+--record}
 step own-checks make --no-print-directory own-checks
 step scan-shift make --no-print-directory scan-shift
 step reset-xcheck make --no-print-directory xcheck
