@@ -267,10 +267,10 @@ These were found after the reviews, while the block was taken to layout.
        (10 ps for the shift plan; 11 and 13 ps since LF-12), which leaves room for the chip's flat
        timing. Setup misses under 6 ps at SS take LVT and then SLVT cells.
      - closure run: clock arrival table, worst paths per mode and corner
-     - closure run at ``6ed0695``: hold +9.1 ps at FF in func and mbist,
-       +9.0 ps in shift, with the chain and the last repair set on its own
-       extraction; setup missed by 5.9 ps at SS (LF-14); open until a
-       closure run signs off
+     - layout run of the RTL of ``98a43e8``: the chain and the last repair
+       set on its own extraction, setup +6.1 ps at SS, hold +8.7 ps at FF in
+       mbist and -0.02 ps in func and shift on one endpoint (LF-12, LF-14);
+       open
    * - LF-6
      - The ``hclk`` delay buffers and their nets had the same names, and the
        extraction's SPEF then named nodes that the timing session could not
@@ -297,8 +297,8 @@ These were found after the reviews, while the block was taken to layout.
      - M7 and M8 straps in VDD and VSS pairs, placed with equal gaps to both
        core edges, and rows for the strap ends in the plan's table.
      - closure run, static IR
-     - met in the closure run at ``6ed0695`` (0.65% VDD, 0.67% VSS);
-       open until a closure run signs off
+     - met in the layout run of the RTL of ``98a43e8`` (0.65% VDD, 0.62%
+       VSS)
    * - LF-9
      - Grid review of the new grid: the plan gave strap shares without the
        spacing that signal wires keep from them, and the V6 cut spacing
@@ -319,8 +319,8 @@ These were found after the reviews, while the block was taken to layout.
        removed, and the routed database then goes on without the ECO.
      - rerun of the detailed route stage on the first attempt's global
        route database, then the closure run
-     - passes in the closure run at ``6ed0695`` (0 router markers, no
-       cell removed); open until a closure run signs off
+     - passes in the layout run of the RTL of ``98a43e8`` (0 router
+       markers, no cell removed)
    * - LF-11
      - The global route stage's setup repair took a buffer out and left 94
        loads on one ``BUFx6f``, whose pins read 381 ps of slew at SS once
@@ -330,8 +330,9 @@ These were found after the reviews, while the block was taken to layout.
        and the ECO upsizes the buffer of any data net over its slew limit on
        the extraction.
      - closure run, sign-off electrical check
-     - passes in the closure run at ``6ed0695`` (electrical 19 of 19;
-       the global route stage's repair buffered the net)
+     - passes in the layout run of the RTL of ``98a43e8`` after the tie ECO
+       (electrical 19 of 19); its first sign-off failed slew on a tie net
+       (LF-18)
    * - LF-12
      - The ECO aimed its hold buffers at 8 ps at SS and FF, and its reroute
        of them took about 3 ps back: hold at FF signed off at +4.9 ps in
@@ -341,8 +342,9 @@ These were found after the reviews, while the block was taken to layout.
      - The ECO aims at 11 ps (13 ps in the shift plan), so that 8 ps stands
        after its reroute.
      - closure run, hold at FF in every mode
-     - passes in the closure run at ``6ed0695`` (+9.1 ps at FF in func
-       and mbist, +9.0 ps in shift)
+     - missed in the layout run of the RTL of ``98a43e8``: +8.7 ps at FF in
+       mbist, -0.02 ps in func and shift on one endpoint that the ECO kept
+       without a buffer (LF-14)
    * - LF-13
      - The ECO's router can stop with ``DRT-1231`` (a pin without access
        point) on a pin that no edit touched. On the rerun's routed database,
@@ -355,8 +357,9 @@ These were found after the reviews, while the block was taken to layout.
        stop drops the ECO with its status, and the routed database goes on
        without it.
      - closure run
-     - open: the closure run at ``6ed0695`` routed its ECO without the
-       stop, so the retry has not been called on a real stop
+     - open: every ECO route since, the two of the layout run of the RTL
+       of ``98a43e8`` among them, routed without the stop, so the retry has
+       not been called on a real stop
    * - LF-14
      - The ECO put a hold buffer in front of an endpoint with 20 ps of setup
        slack at SS, and the buffer costs 29 to 43 ps there with its wire.
@@ -371,9 +374,10 @@ These were found after the reviews, while the block was taken to layout.
        extraction, which moves no wire (commit ``ed3389e``).
      - the read-back stage by hand on the closure run's ECO database, then
        the next closure run
-     - by hand on the closure run's database: setup -5.9 to +6.3 ps at SS,
-       hold unchanged, sign-off passed there (lock not compared); open until
-       a closure run signs off
+     - setup passes in the layout run of the RTL of ``98a43e8`` (the
+       read-back swaps took -3.4 to +6.1 ps at SS, sign-off +6.1 ps); the
+       rule left one endpoint at 4.2 ps of hold without a buffer, which the
+       reroutes took to -0.02 ps at FF: open
    * - LF-15
      - A miss outstanding at a BIST start finishes in the drain: the fill is
        looked up under the hold, installs the line and sets the requester's
@@ -391,7 +395,8 @@ These were found after the reviews, while the block was taken to layout.
        the run and a miss under another synonym) and ``+test=mbist``
        (fills and a parked replay in the drain); both fail on the RTL
        before the fix
-     - passes in the bench
+     - passes in the bench and in the sign-off of the layout run of the
+       RTL of ``98a43e8`` (bench, gate-level simulation, equivalence)
    * - LF-16
      - The AHB-Lite slave left reset two ``hclk`` edges after ``hresetn``
        rose, behind its synchronizer, and completed a transfer in the first
@@ -406,7 +411,8 @@ These were found after the reviews, while the block was taken to layout.
      - ``+test=ahb_reset`` (an ID read, a REQUESTS read and a CONFIG write
        in the first cycle after the release); it fails on the RTL before
        the fix
-     - passes in the bench
+     - passes in the bench and in the sign-off of the layout run of the
+       RTL of ``98a43e8`` (bench, crossings, sdc with the new port budget)
    * - LF-17
      - The request run's stream never sent a request for a line that the
        other L1 had outstanding, so it never met the banks' same-line hold.
@@ -419,3 +425,14 @@ These were found after the reviews, while the block was taken to layout.
        cycles, and the figure is a listed miss.
      - ``+test=requests``, sign-off goal on its figure
      - open: 0.9981 lookups a cycle against at least 1.0 (pending row)
+   * - LF-18
+     - The block has one tie cell, and synthesis hangs on it the lookup
+       registers' bank bits, which are constant in each bank. In the layout
+       run of the RTL of ``98a43e8`` its net ran about 200 um between banks,
+       and the sign-off read 0.393 ns of slew on a register's D pin against
+       0.32 ns, in every mode and corner.
+     - minor
+     - The ECO stage ``eco_ties`` gives each load but the nearest its own
+       tie cell beside it and routes the changed nets (commit ``d372cea``).
+     - sign-off electrical
+     - passes in that run's second sign-off (electrical 19 of 19)

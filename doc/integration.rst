@@ -130,12 +130,11 @@ The port budgets count from the mean arrival of each clock at the block's
 registers, so the chip clock tree balances that point against the registers
 of the L1s and the mesh stop. The hand-off Liberty carries the insertion
 delay of its own arcs. The mean register arrivals below come from the
-sign-off of the closure run (one ``make signoff`` at commit ``6ed0695``, run
-record *Closure run: make signoff at 6ed0695*), whose sign-off failed on
-setup at SS only; the ECO change that followed it swaps thresholds on a
-few data paths and moves no clock cell, so these figures are expected to
-hold for the release database, which has not been built yet. The second
-release run's figures are given for comparison.
+sign-off of the layout run of the RTL of commit ``98a43e8`` at commit
+``d372cea`` (run record *Layout run of the RTL of 98a43e8*), which failed
+hold at FF by 0.02 ps on one endpoint; the release database has not been
+built. The second release run's figures, of older RTL, are given for
+comparison.
 
 .. list-table:: Mean register clock arrival (ps)
    :header-rows: 1
@@ -144,14 +143,14 @@ release run's figures are given for comparison.
      - SS
      - TT
      - FF
-   * - ``core_clk``, closure run, sign-off
-     - 388.9
-     - 294.9
-     - 243.7
-   * - ``hclk``, closure run, sign-off
-     - 392.5
-     - 291.2
-     - 233.6
+   * - ``core_clk``, layout run of ``98a43e8``, sign-off
+     - 400.9
+     - 303.6
+     - 250.4
+   * - ``hclk``, layout run of ``98a43e8``, sign-off
+     - 420.5
+     - 307.2
+     - 241.3
    * - ``core_clk``, second release run, sign-off
      - 386.4
      - 293.3
@@ -238,9 +237,9 @@ pins to the cells and macros (plan, section *Power grid*), which leaves 2%
 for the chip grid down to the pins. The workload draws 93.7 mW at 850 MHz at
 the typical corner (sign-off of the second release run). With the pins fed
 along their length, the plan estimates the block's static drop at 0.80% at
-most. The sign-off of the closure run (commit ``6ed0695``) measured 0.65%
-on ``VDD`` and 0.67% on ``VSS`` (4.66 mV at worst) with the M8 straps as the
-pins, at 93.72 mW. The macros' power is taken as 3 mW for each tag macro and
+most. The sign-off of the layout run of the RTL of ``98a43e8`` (at commit
+``d372cea``) measured 0.65% on ``VDD`` and 0.62% on ``VSS`` (4.52 mV at
+worst) with the M8 straps as the pins, at 94.15 mW. The macros' power is taken as 3 mW for each tag macro and
 1 mW for each back-pointer macro, since their views give none, so the power
 and drop are estimates.
 

@@ -283,6 +283,28 @@ its utilization of the core.
      - as the closure run, 46 cells swapped
      - `signoff_closure2.rst`_
 
+   * - layout of the RTL of 98a43e8: make final at 98a43e8, make signoff at 15b3ae6
+     - 71,284 cells
+     - GDS, full sign-off run beside the lock: SIGNOFF FAIL on electrical (one tie net, 0.393 ns slew) and record
+     - +6.1 / +6.1 / +4,769 (sign-off, SS)
+     - 0.0 (sign-off, SS)
+     - +16.8 SS, +1.1 FF in func and shift, +8.4 FF in mbist (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 11,995 um2, 58.2%
+     - `signoff_closure3.rst`_
+
+   * - same, tie ECO stage and make signoff SIGNOFF_RECORD=1 at d372cea
+     - 71,284 cells
+     - GDS, full sign-off run beside the lock: SIGNOFF FAIL on hold at FF (-0.02 ps, one endpoint, func and shift), goal open
+     - +6.1 / +6.1 / +4,769 (sign-off, SS)
+     - 0.0 (sign-off, SS)
+     - +15.3 SS, -0.02 FF in func and shift, +8.7 FF in mbist (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 11,996 um2, 58.2%
+     - `signoff_closure3.rst`_
+
 .. _synth_tracker_entries.rst: synth_tracker_entries.rst
 .. _select_buffer.rst: select_buffer.rst
 .. _constraints_bringup.rst: constraints_bringup.rst
@@ -300,3 +322,4 @@ its utilization of the core.
 .. _signoff_release2.rst: signoff_release2.rst
 .. _signoff_closure.rst: signoff_closure.rst
 .. _signoff_closure2.rst: signoff_closure2.rst
+.. _signoff_closure3.rst: signoff_closure3.rst

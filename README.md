@@ -11,43 +11,48 @@ is built flat in ASAP7 for 850 MHz.
 
 ![Routed block](doc/route_small.png)
 
-The picture is the routed block of the closure run at commit `6ed0695`
-(larger picture in `runs/route.png`): the four bank groups in the corners,
+The picture is the routed block of the layout run of the RTL of commit
+`98a43e8`, after its tie ECO at `d372cea` (larger picture in `runs/route.png`): the four bank groups in the corners,
 each with its stacked back-pointer pair at the die edge and its two tag
 macros inside, and the lookup logic in the middle band and centre columns.
 
 ## Status
 
 The block is **not signed off at this commit**, and release 1.0 has not
-been made.
+been made. Figures of this section and of the targets table come from
+commit `d372cea` unless a row says otherwise.
 
 Commit `98a43e8` changed the RTL for two faults (design review LF-15 and
-LF-16, see *RTL freeze*), so the layout of every earlier run is of older RTL
-and a new `make signoff` of this RTL from a clean checkout is the next
-closure run. The request rate target is missed on the request run's stream
-(LF-17): 0.9981 lookups a cycle against at least 1.0, listed in
-`signoff/pending` under the sign-off's goal on that figure.
+LF-16, see *RTL freeze*). Its layout ran in a fresh clone beside the locked
+limits with an empty `build/` and `HOME` (run record *Layout run of the RTL
+of 98a43e8*, `runs/signoff_closure3.rst`): `make final` at `98a43e8` took the
+flow to GDS in 2 hours 53 minutes, `make signoff` at `15b3ae6` (no flow input
+changed, so no stage ran again) failed electrical on one tie net with 0.393
+ns of slew, and `make signoff SIGNOFF_RECORD=1` at `d372cea` ran the new tie
+ECO stage (LF-18), the final stage, the views and the sign-off:
 
-The last closure run, one `make signoff` at commit `6ed0695` in a fresh clone
-beside the locked limits with an empty `build/` and `HOME`, reached GDS and
-the hand-off views in 3 hours 6 minutes and ended in `SIGNOFF FAIL
-synonym_resolver (not signed off): 28 passed; failed: slack` (run record
-*Closure run: make signoff at 6ed0695*, `runs/signoff_closure2.rst`): setup
-at SS missed by 5.9 ps in func and mbist on four endpoints behind hold
-buffers of the timing ECO, and every other check passed. Commit `ed3389e`
-changes the ECO for that miss (design review LF-14); run by hand on that
-run's ECO database it took setup to +6.3 ps, which is not a closure run.
-The pending setup row of that run was taken out for the next one.
+`SIGNOFF FAIL synonym_resolver (not signed off): 26 passed; failed: slack;
+open: goals`
+
+- Hold at FF misses by 0.02 ps on one endpoint in func and shift: the write
+  queue's drain address into bank 3's L1-I back-pointer macro, which the
+  timing ECO left without a hold buffer for its setup slack (LF-14) and whose
+  last 1.1 ps the tie ECO's full reroute took (pending rows).
+- The request rate misses its goal: 0.9981 lookups a cycle against at least
+  1.0 (LF-17, pending row).
+
+Every other check passed, among them setup in every mode (+6.1 ps at SS),
+electrical, clocks, IR, power, DRC, LVS, routing, equivalence, the RTL
+check, gate-level simulation, crossings, bench, coverage and mutants; the
+own checks, the scan shift simulation and the reset check passed in the same
+invocation. The flow is not one invocation at one commit: the stages up to
+the timing ECO's read-back are those of `make final` at `98a43e8`.
 
 The last signed-off database is the one of the second release run (one
-`make signoff` at commit `effd0c7`, signed off at commit `1a65dce`). Its
-supply pins are the M6 straps, which the chip cannot reach (LF-4), and its
-hold margins rested on a figure of an earlier run (LF-5). The targets table
-gives the closure run's sign-off figures (commit `6ed0695`, older RTL), the
-bench figures, coverage and mutants of commit `355a866`, and the cell
-count from the sign-off's size check of the RTL at `6ed0695`. Figures that
-rest on the SRAMs' typical-only timing view or on their stated power are
-estimates.
+`make signoff` at commit `effd0c7`, signed off at commit `1a65dce`), of older
+RTL, whose supply pins are the M6 straps that the chip cannot reach (LF-4).
+Figures that rest on the SRAMs' typical-only timing view or on their stated
+power are estimates.
 
 ## RTL freeze
 
@@ -72,21 +77,21 @@ later* (LF-1 to LF-3).
 | request latency, west pins to east pins | at most 5 cycles | 4 (5 when the hit sends a back-invalidate) | bench `test=latency` |
 | snoop latency, east pins to west pins | at most 5 cycles | 4 | bench `test=latency` |
 | March C- on 16 macros through AHB-Lite | at most 6,000 cycles | 2,593 | bench `test=mbist` |
-| core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | **-5.9 ps** in func and mbist (4 endpoints, closure run at `6ed0695`) | sign-off slack |
+| core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | +6.1 ps in func and mbist | sign-off slack |
 | fabric clock 400 MHz | slack at least 0 | met in func and mbist | sign-off slack |
-| scan shift 100 MHz, setup | slack at least 0 | +4,792 ps at SS | sign-off slack |
-| hold at SS and FF, func and mbist | slack at least 0 | +17.2 ps SS, +16.6 ps TT, +9.1 ps FF | sign-off slack |
-| hold in shift | slack at least 0 | +17.2 ps SS, +10.7 ps TT, +9.0 ps FF | sign-off slack |
-| starting utilization | 53% | 53.0%; 58.0% routed | floorplan check, flow design area after the ECO |
-| outline | 1.5 times as tall as wide, die area 45,500 to 46,400 um2 | 1.4995, 175.0 x 262.4 um, 45,931 um2 | floorplan check, sign-off goals |
+| scan shift 100 MHz, setup | slack at least 0 | +4,769 ps at SS | sign-off slack |
+| hold at SS and FF, func and mbist | slack at least 0 | +15.3 ps SS, +14.8 ps TT; FF **-0.02 ps** in func (1 endpoint; pending), +8.7 ps in mbist | sign-off slack |
+| hold in shift | slack at least 0 | +15.3 ps SS, +14.7 ps TT, **-0.02 ps** FF (same endpoint; pending) | sign-off slack |
+| starting utilization | 53% | 53.0%; 58.2% routed | floorplan check, sign-off utilisation |
+| outline | 1.5 times as tall as wide, die area 45,500 to 46,400 um2 | 1.4998, 175.3 x 263.0 um, 46,110 um2 | sign-off goals and figures |
 | pin edges: L1 west, mesh stop east, AHB-Lite, clocks, test north | as stated | met | floorplan check |
-| SLVT share | at most 25% of cells | 16 of 77,472 | `make check-slvt` |
-| size | about 48,000 cells (ceiling 96,000) | 69,971 cells in the synthesized netlist | sign-off size |
-| static IR drop per rail | at most 3% | 0.65% VDD, 0.67% VSS (4.66 mV) at 93.7 mW, fed along the M8 supply pins | sign-off ir |
+| SLVT share | at most 25% of cells | 6 of 80,206 | `make check-slvt` |
+| size | about 48,000 cells (ceiling 96,000) | 71,284 cells in the synthesized netlist | sign-off size |
+| static IR drop per rail | at most 3% | 0.65% VDD, 0.62% VSS (4.52 mV) at 94.2 mW, fed along the M8 supply pins | sign-off ir |
 | signal layers | M1 to M7 | M2 to M7, no router marker, DRC and LVS clean | sign-off routing, drc, lvs |
 | full scan, eight chains within 10% | as stated | 8 chains of 1,511 and 1,512 flops, one lockup latch; shift simulation passes | `make check-scan`, `make scan-shift` |
 | clock gating on the tracker and queues | present | 83 ICGs, every tracker entry and queue | `make check-gates` |
-| clock tree budget of the plan | skew 117.6 ps, insertion 588 ps | `core_clk` 93.3 ps and 440.8 ps, `hclk` 4.1 ps and 401.9 ps at SS | `make check-tree` |
+| clock tree budget of the plan | skew 117.6 ps, insertion 588 ps | `core_clk` 94.3 ps and 455.3 ps, `hclk` 3.7 ps and 429.9 ps at SS | `make check-tree` |
 | coverage of lines and branches | at least 90% | 99.77% and 99.70% (`355a866`) | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 16 of 20 (`355a866`) | sign-off mutants |
 
@@ -107,17 +112,27 @@ queues and forwarding are larger than the plan estimated. The run record
   request queue while the first is in RD or DC, up to two cycles, and at one
   request a cycle the queue never wins them back. The miss stands in
   `signoff/pending` under the goal on `bench_request_lookups_per_cycle`.
-- Setup at SS: -5.9 ps in func and mbist on four endpoints in the closure
-  run at `6ed0695`; the change of commit `ed3389e` passed on that run's
-  database by hand, and has not been through a clean run.
-- The closure of this RTL, the new grid and the margins: one `make signoff`
-  at this commit from a clean checkout, and then release 1.0 (`signoff run
-  --release`, hand-off views from that database, integration notes from its
-  figures, tag `v1.0`), which needs nothing open.
+- Hold at FF: -0.02 ps in func and shift on one endpoint, the drain address
+  of bank 3's write queue into its L1-I back-pointer macro (`addr_in[7]`).
+  The timing ECO kept it without a hold buffer at 4.2 ps on its estimate,
+  since it had 34 ps of setup slack and a buffer needs 45 (LF-14); the
+  ECO's reroute left +1.1 ps and the tie ECO's full reroute the rest. A
+  threshold swap on that path, which keeps every wire, would take it back;
+  it has not been written or run. Hold at FF in mbist is +8.7 ps, and no
+  mode keeps the 8 ps that the plan leaves for the chip's flat timing
+  (LF-12).
+- The timing ECO put in 1,441 hold buffers in this run against 491 in the
+  closure run at `6ed0695` (hold at FF -12.4 ps after detailed route against
+  -1.9 ps); why so many more endpoints fell under the margin was not
+  examined.
+- Release 1.0 (`signoff run --release`, hand-off views from that database,
+  integration notes from its figures, tag `v1.0`) needs nothing open, so it
+  waits for the two items above. The hand-off views of the d372cea database
+  were written and read back (`HANDOFF CHECK PASS`).
 - The retry of the ECO's router after a stop on a pin without access point
-  (`DRT-1231`, LF-13) has not been called on a real stop: the closure run's
-  ECO routed without it. Each detailed route of the block takes 30 to 35 GB,
-  so on this machine's 47 GB only one runs at a time.
+  (`DRT-1231`, LF-13) has not been called on a real stop: every ECO route
+  since has routed without it. Each detailed route of the block takes 30 to
+  38 GB, so on this machine's 47 GB only one runs at a time.
 - The landing check takes 18 to 23 minutes in rehearsal from a fresh clone
   (run record *Landing check time*; 1,156 s at commit `15b3ae6` beside the
   closure run's global route), 11 of them in global placement, whose time
@@ -130,10 +145,10 @@ queues and forwarding are larger than the plan estimated. The run record
   not known here, so the block's figure is a lower bound and the chip's grid
   down to the pins takes the rest of the 3%.
 - The ECO's detailed route takes every net up again, even in the session
-  that routed the block (44 minutes for 36 nets in the second release run),
-  and two register clock pins stay over 60 ps at SS on drivers that are
-  already `BUFx24`; the worst register clock pin is 57.5 ps at TT in the
-  sign-off run, within the 60 ps limit that the sign-off judges at TT.
+  that routed the block (35 minutes for 2,727 nets in the timing ECO and 34
+  minutes for the tie ECO's 7 nets in this run). The worst register clock
+  pin is 41.0 ps at TT in the sign-off, within the 60 ps limit that the
+  sign-off judges at TT; clock slew at SS was not read in this run.
 - Mutants pass their bars: 30 of 30, and 16 of 20 in control logic with two
   proved equivalent, in `signoff run --only lock,design,bench,coverage,mutants`
   of commit `355a866` (run record *Bench: BIST drain, AHB-Lite reset window
@@ -210,17 +225,19 @@ in global placement, whose time varies most with the load of the machine.
 (`make final`; after the clock tree, `make shift_hold` repairs hold on the
 shift constraints, and the detailed route stage ends with a scripted timing
 ECO on the routed database, `flow/eco_edits.tcl`, whose result `make eco`
-reads back), the hand-off views (`make handoff`: GDS, abstract LEF, Liberty
+reads back and `make eco_ties` gives each tie load a tie cell of its own),
+the hand-off views (`make handoff`: GDS, abstract LEF, Liberty
 and SPEF at SS and FF, netlist, SDC of each mode and the scan description under
 `build/flow/handoff/`, then read back by `make handoff-check`), the full
 `signoff run` in all three modes, the own checks (`make own-checks`: SLVT
 share, clock gates, clock tree skew and insertion delay, scan chains), the
 scan shift simulation of the final netlist (`make scan-shift`) and the
-four-state reset check. In the closure run at commit `6ed0695` the flow
-took 3 hours 6 minutes on 6 and 8 threads (68 minutes of it detailed
-routing and 35 the ECO's reroute, at a peak of 37 GB), the sign-off run 25
-minutes on 8 jobs and the own checks, scan shift and reset check 7 more;
-it runs outside CI.
+four-state reset check. `make signoff SIGNOFF_RECORD=1` renews
+`runs/signoff.csv` from its run. In the layout run of the RTL of `98a43e8`
+the flow took 2 hours 53 minutes to GDS on 6 and 8 threads (59 minutes of
+it detailed routing and 35 the timing ECO's reroute, at a peak of 38 GB),
+the tie ECO 38 minutes more, the sign-off run 26 minutes on 8 jobs and the
+own checks, scan shift and reset check 7 more; it runs outside CI.
 
 Each own check has been seen to fail on a planted fault: `make check-bad`
 (a database with 30% SLVT cells, a queue off its clock gate, twelve buffers in
