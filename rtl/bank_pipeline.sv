@@ -4,7 +4,8 @@
 // write queue or the macro and compares the eight ways. DC reads out the selected way, decides,
 // builds the writes on the newest words (the entry pushed one cycle earlier may hold a different
 // line of the same set), and hands the result, back-invalidate, completion and tracker update to
-// the core.
+// the core. Before the BIST March the bank also reads every set once for the scrub, and
+// back-invalidates each way whose back-pointers show an L1 copy.
 module bank_pipeline
   import resolver_pkg::*;
 #(
@@ -14,7 +15,10 @@ module bank_pipeline
   input  logic rst,
   input  logic scan_enable,
   input  logic bist_active,
-  input  logic bist_hold,
+  input  logic scrub,
+  input  logic scrub_current,
+  input  logic scrub_room,
+  input  logic [7:0] scrub_set,
   input  logic [2:0] cfg_wq_threshold,
   input  logic cfg_parity_enable,
 
@@ -67,6 +71,9 @@ module bank_pipeline
   output logic evt_evict_miss,
   output logic evt_fill_dropped,
 
+  output logic scrub_take,
+  output logic scrub_set_done,
+
   output logic idle
 );
 
@@ -105,8 +112,6 @@ module bank_pipeline
   logic [WAYS-1:0] dc_tag_error;
   logic rd_valid;
   logic dc_valid;
-  logic rd_held;
-  logic dc_held;
 
   assign rd_valid = |rd_source;
   assign dc_valid = |dc_source;
@@ -164,12 +169,14 @@ module bank_pipeline
     end
   end
 
-  assign read_set = granted.line[9:2];
-  assign read[MACRO_TAG_A] = |grant;
-  assign read[MACRO_TAG_B] = |grant;
-  assign read[MACRO_BP_D] = (grant[SRC_REPLACEMENT] | grant[SRC_PROBE])
+  // The scrub reads all four macros at its set. The banks grant nothing during the scrub, so the
+  // set is simply ORed in.
+  assign read_set = granted.line[9:2] | ({8{scrub}} & scrub_set);
+  assign read[MACRO_TAG_A] = (|grant) | scrub;
+  assign read[MACRO_TAG_B] = (|grant) | scrub;
+  assign read[MACRO_BP_D] = (grant[SRC_REPLACEMENT] | grant[SRC_PROBE] | scrub)
                           | ((grant[SRC_REPLAY] | grant[SRC_REQUEST]) & (~granted.l1 | granted.own));
-  assign read[MACRO_BP_I] = (grant[SRC_REPLACEMENT] | grant[SRC_PROBE])
+  assign read[MACRO_BP_I] = (grant[SRC_REPLACEMENT] | grant[SRC_PROBE] | scrub)
                           | ((grant[SRC_REPLAY] | grant[SRC_REQUEST]) & (granted.l1 | granted.own));
 
   // macro ports, writes drain where the lookup does not read
@@ -181,19 +188,17 @@ module bank_pipeline
     assign mem_addr[m] = ({8{read[m]}} & read_set) | ({8{drained[m]}} & drain_set[m]);
   end
 
-  // A lookup granted while the BIST hold is set records no back-pointer, see DC.
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_source <= '0;
-      rd_held <= 1'b0;
     end else begin
       rd_source <= grant & ~cancel;
-      rd_held <= bist_hold;
     end
   end
 
   always_ff @(posedge clk) begin
     rd_lookup <= granted;
+    rd_lookup.line[9:2] <= read_set;
     rd_pointer_read <= read[MACRO_BP_I:MACRO_BP_D];
   end
 
@@ -214,12 +219,14 @@ module bank_pipeline
   logic [WAYS-1:0] rd_way_shared;
   logic [WAYS-1:0] rd_way_exclusive;
   logic [WAYS-1:0] rd_way_owned;
+  logic [WAYS-1:0] rd_tag_odd;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     logic [TAG_WAY_BITS-1:0] way;
     logic error;
     assign way = rd_tag[w / 4][TAG_WAY_BITS*(w%4) +: TAG_WAY_BITS];
     assign error = ^way;
+    assign rd_tag_odd[w] = error;
     assign rd_tag_error[w] = rd_valid & error;
     assign rd_hit[w] = rd_valid & (way[30:28] != ST_INVALID) & ~(cfg_parity_enable & error)
                      & (way[TAG_BITS-1:0] == rd_lookup.line[LINE_BITS-1:10]);
@@ -227,11 +234,6 @@ module bank_pipeline
     assign rd_way_exclusive[w] = way[30:28] == ST_EXCLUSIVE;
     assign rd_way_owned[w] = (way[30:28] == ST_EXCLUSIVE) | (way[30:28] == ST_MODIFIED);
   end
-
-  // selected way: the named way for replacements, the hit way otherwise
-  logic [WAYS-1:0] rd_way_select;
-
-  assign rd_way_select = rd_source[SRC_REPLACEMENT] ? (WAYS'(1) << rd_lookup.way) : rd_hit;
 
   // Back-pointer parity of every way, index 0 L1-D, 1 L1-I. The way select, state and pointer
   // multiplexers sit in DC, so that RD ends at the compare.
@@ -243,13 +245,48 @@ module bank_pipeline
     end
   end
 
+  // Scrub: while RD holds the words of the scrub set (scrub_current), it selects the lowest way
+  // that shows an L1 copy and has not been sent, and DC back-invalidates that way's copies. A
+  // pointer or tag with bad parity reads as not present, as in a lookup. A way is taken only while
+  // the back-invalidate queue has a slot free for each bank, and the controller moves to the next
+  // set once every bank has sent all ways of this one.
+  logic [WAYS-1:0] scrub_copy;
+  logic [WAYS-1:0] scrub_pending;
+  logic [WAYS-1:0] scrub_select;
+  logic [WAYS-1:0] scrub_sent;
+  logic dc_scrub;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_scrub_copy
+    assign scrub_copy[w] = ((rd_bp[0][BP_WAY_BITS*w] & ~(cfg_parity_enable & rd_pointer_odd[0][w]))
+                          | (rd_bp[1][BP_WAY_BITS*w] & ~(cfg_parity_enable & rd_pointer_odd[1][w])))
+                         & ~(cfg_parity_enable & rd_tag_odd[w]);
+  end
+
+  assign scrub_pending = scrub_copy & ~scrub_sent & {WAYS{scrub_current}};
+  assign scrub_select = scrub_pending & (~scrub_pending + WAYS'(1)) & {WAYS{scrub_room}};
+  assign scrub_take = |scrub_select;
+  assign scrub_set_done = (scrub_pending & ~scrub_select) == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scrub_sent <= '0;
+      dc_scrub <= 1'b0;
+    end else begin
+      scrub_sent <= scrub_current ? (scrub_sent | scrub_select) : '0;
+      dc_scrub <= scrub_take;
+    end
+  end
+
+  // selected way: the named way for replacements, the hit way otherwise, or the scrub's way
+  logic [WAYS-1:0] rd_way_select;
+
+  assign rd_way_select = rd_source[SRC_REPLACEMENT] ? (WAYS'(1) << rd_lookup.way) : (rd_hit | scrub_select);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       dc_source <= '0;
-      dc_held <= 1'b0;
     end else begin
       dc_source <= rd_source;
-      dc_held <= rd_held;
     end
   end
 
@@ -388,16 +425,6 @@ module bank_pipeline
   assign remove = probe_invalidate | (is_eviction & hit) | (lookup_request & shared_own);
   assign fill_install = is_fill & fill_accept;
 
-  // The BIST run clears every back-pointer, so a fill or replay looked up while the hold is set
-  // records none and back-invalidates each L1 copy it would have recorded: the requester's and a
-  // merged waiter's for a fill, the requester's for a replay hit. Requests and probes are not
-  // granted while the hold is set.
-  logic held_fill;
-  logic held_hit;
-
-  assign held_fill = fill_install & dc_held;
-  assign held_hit = request_hit & dc_held;
-
   // new tag way
   logic [TAG_WAY_BITS-1:0] way_new;
   logic [TAG_WAY_BITS-1:0] way_fill;
@@ -432,7 +459,7 @@ module bank_pipeline
 
     always_comb begin
       value = pointer[k];
-      if (remove | held_fill) begin
+      if (remove) begin
         value = '0;
       end else if (fill_install) begin
         if (fill_l1 == 1'(k)) begin
@@ -444,9 +471,7 @@ module bank_pipeline
         end
       end else if (request_hit) begin
         if (dc_lookup.l1 == 1'(k)) begin
-          if (dc_held) begin
-            value = '0;
-          end else if (move_own) begin
+          if (move_own) begin
             value = {~^dc_lookup.synonym, dc_lookup.synonym, 1'b1};
           end
         end else if (take_other) begin
@@ -513,34 +538,19 @@ module bank_pipeline
   assign wq_tag = tag_word;
   assign wq_bp = bp_word;
 
-  // back-invalidate: one message names both L1s at the synonym each holds, or, for a lookup
-  // under the BIST hold, at the synonym that the lookup gives it
+  // back-invalidate: one message names both L1s at the synonym each holds
   logic [1:0] binv_present;
-  logic [1:0][1:0] binv_synonym;
   logic binv_downgrade;
+  logic [LINE_BITS-1:0] binv_line;
 
   always_comb begin
     binv_present = '0;
-    binv_synonym = holder;
-    if (remove | probe_downgrade) begin
+    if (remove | probe_downgrade | dc_scrub) begin
       binv_present = present;
-    end else if (held_fill) begin
-      for (int k = 0; k < 2; k++) begin
-        if (fill_l1 == 1'(k)) begin
-          binv_present[k] = 1'b1;
-          binv_synonym[k] = fill_synonym;
-        end else begin
-          binv_present[k] = fill_waiter;
-          binv_synonym[k] = fill_waiter_synonym;
-        end
-      end
     end else if (request_hit) begin
       for (int k = 0; k < 2; k++) begin
         if (dc_lookup.l1 == 1'(k)) begin
-          binv_present[k] = dc_held | (own_present & (own_holder != dc_lookup.synonym));
-          if (dc_held) begin
-            binv_synonym[k] = dc_lookup.synonym;
-          end
+          binv_present[k] = own_present & (own_holder != dc_lookup.synonym);
         end else begin
           binv_present[k] = take_other;
         end
@@ -549,11 +559,13 @@ module bank_pipeline
   end
 
   assign binv_downgrade = probe_downgrade;
+  // the scrub's line is the tag of its way in this bank's set
+  assign binv_line = dc_scrub ? {way_old[TAG_BITS-1:0], dc_set, 2'(BANK)} : dc_lookup.line;
   assign binv_push = |binv_present;
   assign binv_data = {binv_downgrade,
-                      binv_present[1] ? binv_synonym[1] : 2'd0, binv_present[1],
-                      binv_present[0] ? binv_synonym[0] : 2'd0, binv_present[0],
-                      dc_lookup.line};
+                      binv_present[1] ? holder[1] : 2'd0, binv_present[1],
+                      binv_present[0] ? holder[0] : 2'd0, binv_present[0],
+                      binv_line};
 
   // result
   logic [1:0] outcome;
@@ -579,7 +591,7 @@ module bank_pipeline
 
   // reservations not used
   assign result_release = (is_request | is_replay) & ~result_push;
-  assign binv_release = (is_request | is_replay | is_probe | is_eviction | (is_fill & dc_held)) & ~binv_push;
+  assign binv_release = (is_request | is_replay | is_probe | is_eviction | dc_scrub) & ~binv_push;
 
   // completions
   assign probe_done = is_probe;

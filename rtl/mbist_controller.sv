@@ -1,8 +1,9 @@
 // Array sweep after reset and March C- self-test of all 16 macros.
 // Out of reset the controller owns the macros and writes zeros into every word, then raises
-// sweep_done. A start pulse raises bist_hold, and once the core reports its pipeline idle the
-// controller takes the macros again and runs up(w0); up(r0,w1); up(r1,w0); down(r0,w1);
-// down(r1,w0); up(r0) with one address sequence for both macro kinds. The collars register the
+// sweep_done. A start pulse raises bist_hold. Once the core reports its pipeline idle, the banks
+// scrub every set, back-invalidating each L1 copy that the back-pointers show, since the run
+// clears them. The controller then takes the macros again and runs up(w0); up(r0,w1); up(r1,w0);
+// down(r0,w1); down(r1,w0); up(r0) with one address sequence for both macro kinds. The collars register the
 // BIST port, so the macros, bist_active and sweep_done run one cycle behind the sequencer, and the
 // fail flags are latched after the collars' last compare.
 module mbist_controller (
@@ -10,6 +11,12 @@ module mbist_controller (
   input  logic rst,
   input  logic start,
   input  logic pipeline_idle,
+
+  // scrub before the March: the banks read set bist_addr while bist_scrub is high, and their read
+  // words stand in RD while scrub_current is high
+  output logic bist_scrub,
+  output logic scrub_current,
+  input  logic scrub_set_done,
 
   // to the core and the collars
   output logic bist_hold,
@@ -37,6 +44,7 @@ module mbist_controller (
     SWEEP,
     IDLE,
     DRAIN,
+    SCRUB,
     MARCH,
     SETTLE
   } state_t;
@@ -118,6 +126,17 @@ module mbist_controller (
 
         DRAIN: begin
           if (pipeline_idle) begin
+            state <= SCRUB;
+            bist_addr <= 8'd0;
+          end
+        end
+
+        // one set at a time in all four banks, two cycles a set when no bank has a copy in it
+        SCRUB: begin
+          if (scrub_current && scrub_set_done) begin
+            bist_addr <= bist_addr + 8'd1;
+          end
+          if (scrub_current && scrub_set_done && bist_addr == 8'd255) begin
             state <= MARCH;
             own <= 1'b1;
             bist_ce <= 1'b1;
@@ -162,6 +181,16 @@ module mbist_controller (
   assign bist_we = write_phase;
   assign bist_active = collar_own;
   assign busy = bist_hold;
+  assign bist_scrub = state == SCRUB;
+
+  // The words of a new scrub set reach RD in the second cycle after the step.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scrub_current <= 1'b0;
+    end else begin
+      scrub_current <= state == SCRUB && !(scrub_current && scrub_set_done);
+    end
+  end
 
   // collar timing
   always_ff @(posedge clk) begin

@@ -43,6 +43,10 @@ module resolver_core
   input  logic sweep_done,
   input  logic bist_hold,
   input  logic bist_active,
+  input  logic bist_scrub,
+  input  logic scrub_current,
+  input  logic [7:0] scrub_set,
+  output logic scrub_set_done,
   output logic pipeline_idle,
 
   // configuration
@@ -227,21 +231,20 @@ module resolver_core
   logic [BINV_QUEUE_DEPTH:1] binv_room;
   logic [1:0] binv_ahead_probe;
   logic [1:0] binv_ahead_request;
-  logic replacement_binv;
+  logic eviction_waiting;
   logic probe_waiting;
   logic [SOURCES-1:0] offer;
 
-  // An eviction takes a back-invalidate slot, and so does a fill while the BIST hold is set.
-  assign replacement_binv = replacement_valid & (~replacement_fill | bist_hold);
+  assign eviction_waiting = replacement_valid & ~replacement_fill;
   assign probe_waiting = probe_valid & ~bist_hold;
-  assign binv_ahead_probe = {1'b0, replacement_binv} + {1'b0, replay_valid};
+  assign binv_ahead_probe = {1'b0, eviction_waiting} + {1'b0, replay_valid};
   assign binv_ahead_request = binv_ahead_probe + {1'b0, probe_waiting};
 
   // Up to four heads can be granted in one cycle. Each head counts the slots that the heads above
   // it in priority may take, whether or not they are granted, so the check needs no grant. Bit k
   // of a room vector is set while at least k slots are neither queued nor reserved.
-  assign offer[SRC_REPLACEMENT] = replacement_valid & ((replacement_fill & ~bist_hold) | binv_room[1]);
-  assign offer[SRC_REPLAY] = replay_valid & result_room[1] & binv_room[1 + int'(replacement_binv)];
+  assign offer[SRC_REPLACEMENT] = replacement_valid & (replacement_fill | binv_room[1]);
+  assign offer[SRC_REPLAY] = replay_valid & result_room[1] & binv_room[1 + int'(eviction_waiting)];
   assign offer[SRC_PROBE] = probe_waiting & binv_room[1 + int'(binv_ahead_probe)];
   assign offer[SRC_REQUEST] = request_valid
                             & ~bist_hold
@@ -272,22 +275,34 @@ module resolver_core
   logic [3:0][STATUS_BITS-1:0] bank_probe_status;
   logic [3:0] bank_replacement_done;
   logic [3:0] bank_idle;
+  logic [3:0] bank_scrub_take;
+  logic [3:0] bank_scrub_set_done;
 
   // The banks close in the cycle that the BIST controller sees the pipeline idle and stay closed
-  // until the collars take the macros. The idle flag is a cycle old, so a lookup granted in that
-  // cycle, or one that arrives in it and is granted in the next, would pass the drain.
+  // through the scrub until the collars take the macros. The idle flag is a cycle old, so a lookup
+  // granted in that cycle, or one that arrives in it and is granted in the next, would pass the
+  // drain. The collars take the macros a cycle after the scrub ends.
   logic banks_closing;
+  logic scrub_closing;
   logic banks_closed;
+  logic scrub_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       banks_closing <= 1'b0;
+      scrub_closing <= 1'b0;
     end else begin
       banks_closing <= bist_hold & pipeline_idle;
+      scrub_closing <= bist_scrub;
     end
   end
 
-  assign banks_closed = bist_active | (bist_hold & pipeline_idle) | banks_closing;
+  assign banks_closed = bist_active | (bist_hold & pipeline_idle) | banks_closing | bist_scrub | scrub_closing;
+
+  // Each bank can take one scrub back-invalidate a cycle, so the scrub waits for a free slot for
+  // each bank.
+  assign scrub_room = binv_room[BANKS];
+  assign scrub_set_done = &bank_scrub_set_done;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     bank_pipeline #(
@@ -297,7 +312,10 @@ module resolver_core
       .rst(rst),
       .scan_enable(scan_enable),
       .bist_active(banks_closed),
-      .bist_hold(bist_hold),
+      .scrub(bist_scrub),
+      .scrub_current(scrub_current),
+      .scrub_room(scrub_room),
+      .scrub_set(scrub_set),
       .cfg_wq_threshold(cfg_wq_threshold),
       .cfg_parity_enable(cfg_parity_enable),
       .offer(offer),
@@ -339,6 +357,8 @@ module resolver_core
       .evt_bp_parity(evt_bp_parity[b]),
       .evt_evict_miss(evt_evict_miss[b]),
       .evt_fill_dropped(evt_fill_dropped[b]),
+      .scrub_take(bank_scrub_take[b]),
+      .scrub_set_done(bank_scrub_set_done[b]),
       .idle(bank_idle[b])
     );
   end
@@ -425,7 +445,8 @@ module resolver_core
   logic request_popped;
   logic replay_popped;
   logic probe_popped;
-  logic replacement_binv_popped;
+  logic eviction_popped;
+  logic [3:0] scrub_taken;
   logic [2:0] result_down;
   logic [2:0] binv_down;
   logic [2:0] result_up;
@@ -438,17 +459,22 @@ module resolver_core
       request_popped <= 1'b0;
       replay_popped <= 1'b0;
       probe_popped <= 1'b0;
-      replacement_binv_popped <= 1'b0;
+      eviction_popped <= 1'b0;
+      scrub_taken <= '0;
     end else begin
       request_popped <= request_pop;
       replay_popped <= replay_pop;
       probe_popped <= probe_pop;
-      replacement_binv_popped <= replacement_pop & (~replacement_fill | bist_hold);
+      eviction_popped <= replacement_pop & ~replacement_fill;
+      scrub_taken <= bank_scrub_take;
     end
   end
 
   assign result_down = 3'(request_popped) + 3'(replay_popped);
-  assign binv_down = 3'(request_popped) + 3'(replay_popped) + 3'(probe_popped) + 3'(replacement_binv_popped);
+  // A scrub back-invalidate takes its slot like a grant. No lookup is granted during the scrub, so
+  // at most four slots are taken in a cycle.
+  assign binv_down = 3'(request_popped) + 3'(replay_popped) + 3'(probe_popped) + 3'(eviction_popped)
+                   + 3'(scrub_taken[0]) + 3'(scrub_taken[1]) + 3'(scrub_taken[2]) + 3'(scrub_taken[3]);
 
   always_comb begin
     result_room = '0;

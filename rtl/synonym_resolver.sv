@@ -78,6 +78,9 @@ module synonym_resolver #(
   logic [15:0] bist_cycles;
   logic sweep_done;
   logic pipeline_idle;
+  logic bist_scrub;
+  logic scrub_current;
+  logic scrub_set_done;
 
   // configuration and events
   logic [2:0] cfg_wq_threshold;
@@ -152,6 +155,10 @@ module synonym_resolver #(
     .sweep_done(sweep_done),
     .bist_hold(bist_hold),
     .bist_active(bist_active),
+    .bist_scrub(bist_scrub),
+    .scrub_current(scrub_current),
+    .scrub_set(bist_addr),
+    .scrub_set_done(scrub_set_done),
     .pipeline_idle(pipeline_idle),
     .cfg_wq_threshold(cfg_wq_threshold),
     .cfg_parity_enable(cfg_parity_enable),
@@ -496,6 +503,9 @@ module synonym_resolver #(
     .rst(core_rst),
     .start(bist_start),
     .pipeline_idle(pipeline_idle),
+    .bist_scrub(bist_scrub),
+    .scrub_current(scrub_current),
+    .scrub_set_done(scrub_set_done),
     .bist_hold(bist_hold),
     .bist_active(bist_active),
     .bist_select(bist_select),

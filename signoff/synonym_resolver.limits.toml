@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling: twice the planned 48,000 cells
-cells = 96000
+# Planned size: about 48,000 cells
+cells = 48000
 
 [limits]
 ir_drop_pct = 3

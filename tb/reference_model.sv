@@ -157,9 +157,7 @@ package reference_model_pkg;
     endfunction
 
     // request lookup; entry_open marks a miss whose entry the block picks
-    // held: looked up while the BIST hold is set (interface, BIST), so the hit records no back-pointer
-    // for the requester and back-invalidates the copy it delivers
-    function expect_t request(logic l1, logic [2:0] opcode, logic [1:0] q, output logic parked, input logic held = 0);
+    function expect_t request(logic l1, logic [2:0] opcode, logic [1:0] q, output logic parked);
       expect_t outcome = '{default: '0};
       logic own = (opcode == OP_OWN);
       logic [1:0] binv_present = 0;
@@ -208,19 +206,12 @@ package reference_model_pkg;
       // hit
       if (resident) begin
         new_state = (own && state == ST_EXCLUSIVE) ? ST_MODIFIED : state;
-        if (held) begin
+        if (present[l1] && synonym[l1] != q) begin
           binv_present[l1] = 1;
-          binv_synonym[l1] = q;
-          present[l1] = 0;
-          synonym[l1] = 0;
-        end else begin
-          if (present[l1] && synonym[l1] != q) begin
-            binv_present[l1] = 1;
-            binv_synonym[l1] = synonym[l1];
-          end
-          present[l1] = 1;
-          synonym[l1] = q;
+          binv_synonym[l1] = synonym[l1];
         end
+        present[l1] = 1;
+        synonym[l1] = q;
         if (own && present[!l1]) begin
           binv_present[!l1] = 1;
           binv_synonym[!l1] = synonym[!l1];
@@ -260,35 +251,17 @@ package reference_model_pkg;
       waiter_synonym = 0;
     endfunction
 
-    // fill install; returns 0 when the fill is dropped. A fill looked up while the BIST hold is set
-    // records no back-pointer and owes one back-invalidate naming the requester and a merged waiter
-    // at their synonyms (held_binv).
-    function logic fill(logic [2:0] fill_way_in, logic [2:0] fill_state_in, int fill_entry_in, input logic held,
-                        output logic [BINV_BITS-1:0] held_binv);
-      held_binv = '0;
+    // fill install; returns 0 when the fill is dropped
+    function logic fill(logic [2:0] fill_way_in, logic [2:0] fill_state_in, int fill_entry_in);
       if (!allocated || entry != fill_entry_in) return 0;
       resident = 1;
       way = fill_way_in;
       state = fill_state_in;
-      if (held) begin
-        held_binv[37:0] = line;
-        held_binv[38 + 3 * owner] = 1;
-        held_binv[40 + 3 * owner -: 2] = owner_synonym;
-        if (waiter) begin
-          held_binv[38 + 3 * !owner] = 1;
-          held_binv[40 + 3 * !owner -: 2] = waiter_synonym;
-        end
-        held_binv[44] = BINV_INVALIDATE;
-        present = 0;
-        synonym[0] = 0;
-        synonym[1] = 0;
-      end else begin
-        present[owner] = 1;
-        synonym[owner] = owner_synonym;
-        if (waiter) begin
-          present[!owner] = 1;
-          synonym[!owner] = waiter_synonym;
-        end
+      present[owner] = 1;
+      synonym[owner] = owner_synonym;
+      if (waiter) begin
+        present[!owner] = 1;
+        synonym[!owner] = waiter_synonym;
       end
       allocated = 0;
       last_entry = entry;
@@ -345,8 +318,10 @@ package reference_model_pkg;
 
     line_state lines [line_t];
 
-    // Set by the bench from a BIST start until the run has ended, for the fills and replays that it
-    // lets the block look up meanwhile (interface, BIST)
+    // Set by the bench from a BIST start until the run has ended. Before the March the block
+    // back-invalidates every L1 copy that its back-pointers show (interface, BIST), and clear_arrays
+    // owes those messages; until then a back-invalidate seen may be one of them, so check_drained
+    // leaves it for clear_arrays to explain.
     logic bist_hold;
 
     // ways as the L2 holds them, kept for victim choice
@@ -446,10 +421,32 @@ package reference_model_pkg;
       for (int k = 0; k < 4; k++) results_by_outcome[k] = 0;
     endfunction
 
-    // BIST leaves every word invalid
+    // Cycles that the scrub before the March adds to a run for the L1 copies held (MBIST, Run
+    // length): in each set, one for every further way with a copy beyond the first in the bank that
+    // has the most, while the back-invalidate queue has room.
+    function int scrub_extra_cycles();
+      int copies [256][4];
+      int extra = 0;
+      foreach (copies[s, b]) copies[s][b] = 0;
+      foreach (lines[line]) begin
+        if (lines[line].resident && lines[line].present != 0) copies[int'(line[9:2])][int'(line[1:0])]++;
+      end
+      for (int s = 0; s < 256; s++) begin
+        int most = 0;
+        for (int b = 0; b < 4; b++) if (copies[s][b] > most) most = copies[s][b];
+        if (most > 1) extra += most - 1;
+      end
+      return extra;
+    endfunction
+
+    // BIST back-invalidates every L1 copy that the back-pointers show, one message a line, and
+    // leaves every word invalid
     function void clear_arrays();
       if (entry_line.size() != 0) error("tracker not empty at the end of BIST");
       bist_hold = 0;
+      foreach (lines[line]) begin
+        if (lines[line].present != 0) binv_owed(lines[line].binv_all(BINV_INVALIDATE), "", 0);
+      end
       foreach (lines[line]) begin
         lines[line].resident = 0;
         lines[line].state = ST_INVALID;
@@ -550,7 +547,6 @@ package reference_model_pkg;
     function void apply_fill(line_state state);
       line_state before_state = state.copy();
       logic installed;
-      logic [BINV_BITS-1:0] held_binv;
       if (!state.fill_pending) return;
       state.fill_pending = 0;
       applied_fills[state.fill_id] = 1;
@@ -569,12 +565,11 @@ package reference_model_pkg;
         end
       end
 
-      installed = state.fill(state.fill_way, state.fill_state, state.fill_entry, bist_hold, held_binv);
+      installed = state.fill(state.fill_way, state.fill_state, state.fill_entry);
       if (!installed) begin
         fills_dropped++;
         return;
       end
-      if (held_binv != '0) binv_owed(held_binv, "", 0);
       entry_line.delete(int'(state.fill_entry));
       track_way(before_state, state);
     endfunction
@@ -707,7 +702,7 @@ package reference_model_pkg;
       end
 
       before_state = state.copy();
-      want = state.request(l1, request.opcode, request.synonym, parked, bist_hold);
+      want = state.request(l1, request.opcode, request.synonym, parked);
       if (parked) begin
         error($sformatf("result %s for a request that must wait for the fill of entry %0d",
                         show_result(result), state.entry));
@@ -895,7 +890,7 @@ package reference_model_pkg;
                         pending_class1[0].line));
       if (binv_owed_list.size() != 0)
         error($sformatf("%s: back-invalidate %s never sent", where, show_binv(binv_owed_list[0])));
-      if (binv_seen_list.size() != 0)
+      if (binv_seen_list.size() != 0 && !bist_hold)
         error($sformatf("%s: back-invalidate %s not expected", where, show_binv(binv_seen_list[0])));
     endfunction
   endclass

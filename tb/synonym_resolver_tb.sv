@@ -1907,11 +1907,11 @@ module synonym_resolver_tb;
   endtask
 
   // March C- started and read through AHB-Lite, alone and under traffic and resets
-  // The issue's sequence for a miss outstanding at a BIST start (interface, BIST): the fill that
-  // the drain looks up delivers line X to L1-D at synonym 1, and the run clears every back-pointer,
-  // so the block must back-invalidate that copy before L1-D's legal miss on X at synonym 2 is
-  // answered. A merged waiter's copy (line W, L1-I at synonym 3 and L1-D at synonym 0) is covered
-  // by the reference model, which owes a back-invalidate for each copy a fill under the hold gives.
+  // A miss outstanding at a BIST start (interface, BIST): the fill that the drain looks up delivers
+  // line X to L1-D at synonym 1, and the run clears every back-pointer, so the block must
+  // back-invalidate that copy before L1-D's legal miss on X at synonym 2 is answered. A merged
+  // waiter's copy (line W, L1-I at synonym 3 and L1-D at synonym 0) is covered by the reference
+  // model, which owes a back-invalidate for each line that an L1 holds at the run.
   task automatic run_bist_drain();
     logic [31:0] value;
     longint start;
@@ -1954,6 +1954,73 @@ module synonym_resolver_tb;
     watch_line = '1;
   endtask
 
+  // Fills in the cycles between the BIST start write's address phase and the hold (interface,
+  // BIST): the start takes several core cycles to cross, and a fill that the mesh stop sends in the
+  // first core cycles after the address phase is looked up before the hold and records its
+  // back-pointers. The run must still back-invalidate every L1 copy that the fill or its replay
+  // gave. Three cases, each with the fill 0 and 1 core cycles after the address phase: a miss of
+  // L1-D alone, with a read of L1-I merged on it, and with a read for ownership of L1-I parked
+  // behind it. After each run the L1 that holds the line reads it at another synonym. The
+  // reference model owes one back-invalidate for each line an L1 holds at the run, so a copy left
+  // untracked fails the run as a back-invalidate never sent.
+  task automatic run_bist_window();
+    string names [3] = '{"alone", "with a merged read", "with a parked read for ownership"};
+    for (int scenario = 0; scenario < 3; scenario++) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        line_t line_x = make_line(scenario, 100 + 8 * scenario + offset, 28'h6C0_0010 + 28'(4 * scenario + offset));
+        string where = $sformatf("BIST window, fill %s at %0d", names[scenario], offset);
+        logic holder = scenario == 2;
+        longint phase_edge = -1;
+        longint fill_edge = -1;
+
+        auto_fill = 0;
+        watch_line = line_x;
+        watch_l1 = holder;
+        watch_synonym = holder ? 2'd2 : 2'd3;
+        watch_binvs = 0;
+        send_request(line_x, 0, OP_READ, 2'd3);
+        wait_quiet({where, ": miss"});
+        if (scenario == 1) begin
+          send_request(line_x, 1, OP_READ, 2'd2);
+          wait_quiet({where, ": merged read"});
+        end
+        if (scenario == 2) begin
+          send_request(line_x, 1, OP_OWN, 2'd2);
+          wait_cycles(20);
+        end
+        model.bist_hold = 1;
+        fork
+          ahb_write(REG_BIST_CTRL, 32'h1);
+          begin
+            wait (ahb_hsel && ahb_htrans == 2'b10 && ahb_hwrite && ahb_haddr == REG_BIST_CTRL);
+            phase_edge = cycle;
+            repeat (offset) @(posedge core_clk);
+            send_fill(line_x, ST_EXCLUSIVE, 0);
+            while (class1_queue.size() != 0) @(posedge core_clk);
+            fill_edge = cycle;
+          end
+        join
+        $display("%s: address phase at core edge %0d, fill on the east pins by edge %0d", where, phase_edge, fill_edge);
+        wait_bist_done(where);
+        model.clear_arrays();
+        wait_quiet({where, ": run"});
+        if (watch_binvs != 1)
+          fail($sformatf("%s: %0d back-invalidates of the copy of %h at L1-%s synonym %0d, one expected", where,
+                         watch_binvs, line_x, holder ? "I" : "D", watch_synonym));
+
+        // the legal miss at another synonym after the run
+        send_request(line_x, holder, OP_READ, 2'd1);
+        wait_quiet({where, ": read at synonym 1 after the run"});
+        send_fill(line_x, ST_EXCLUSIVE, 0);
+        wait_quiet({where, ": fill after the run"});
+        if (watch_binvs != 1)
+          fail($sformatf("%s: %0d back-invalidates of the copy of %h at L1-%s synonym %0d after the read at synonym 1, one expected",
+                         where, watch_binvs, line_x, holder ? "I" : "D", watch_synonym));
+      end
+    end
+    watch_line = '1;
+  endtask
+
   task automatic run_mbist();
     logic [31:0] value;
     longint start;
@@ -1988,6 +2055,9 @@ module synonym_resolver_tb;
 
     // a miss outstanding at the start finishes in the drain, and its L1 copy is back-invalidated
     run_bist_drain();
+
+    // a fill between the start write and the hold
+    run_bist_window();
 
     // start while a miss and a parked replay are outstanding
     auto_fill = 0;
@@ -2092,6 +2162,7 @@ module synonym_resolver_tb;
     int planted = sram_backdoor_pkg::stuck_planted;
     logic [31:0] value;
     longint start;
+    int extra;
 
     sram_backdoor_pkg::stuck_macro = macro;
     sram_backdoor_pkg::stuck_word = word;
@@ -2103,14 +2174,17 @@ module synonym_resolver_tb;
       fail($sformatf("%s: the cell took %0d macro models, expected one", where,
                      sram_backdoor_pkg::stuck_planted - planted));
 
+    // the run is as long as on an idle block, plus the scrub's cycles for the L1 copies held
+    extra = model.scrub_extra_cycles();
     ahb_write(REG_BIST_CTRL, 32'h1);
     start = cycle;
     do ahb_read(REG_STATUS, value);
     while (!value[2] && cycle - start < 8000);
     if (value[3:0] != 4'b0101) fail($sformatf("%s: status %h, expected done without pass", where, value));
     ahb_expect(REG_BIST_FAIL, 32'h1 << flag, 32'h0000_FFFF);
-    ahb_expect(REG_BIST_CYCLES, 32'(run_cycles), 32'h0000_FFFF);
-    $display("%s: BIST_FAIL bit %0d", where, flag);
+    ahb_expect(REG_BIST_CYCLES, 32'(run_cycles) + 32'(extra), 32'h0000_FFFF);
+    $display("%s: BIST_FAIL bit %0d, %0d scrub cycles for L1 copies", where, flag, extra);
+    model.clear_arrays();
 
     sram_backdoor_pkg::stuck_macro = "";
     sram_backdoor_pkg::stuck_requests++;
@@ -2376,8 +2450,8 @@ module synonym_resolver_tb;
         fail($sformatf("BIST eviction offset %0d: eviction taken at edge %0d, planned for %0d", offset, eviction_edge,
                        start_edge + offset));
 
-      // Clear the model in mid-March. An eviction looked up ahead of the March has returned its credit
-      // by then, and one held for the run has not been looked up yet.
+      // Clear the model during the run. An eviction looked up in the drain has returned its credit by
+      // then, and one held for the run has not been looked up yet.
       wait_cycles(300);
       model.clear_arrays();
       wait_bist_done($sformatf("BIST eviction offset %0d", offset));
@@ -2568,7 +2642,8 @@ module synonym_resolver_tb;
     model.keep_going = $test$plusargs("keep_going");
     cycle = 0;
     errors_local = 0;
-    cycle_limit = 60000;
+    // test=mbist runs eleven BIST runs of about 3,100 cycles each
+    cycle_limit = test_name == "mbist" ? 120000 : 60000;
     last_progress = 0;
 
     core_rst_n = 0;

@@ -147,14 +147,15 @@ module fakeram7_256x32
       end
 
       // bench March C- monitor
-      // It takes the first enabled cycle after it is armed as operation 0, then expects every
-      // operation of the run in consecutive cycles and an idle cycle after the last one.
+      // It takes the first enabled write after it is armed as operation 0, since the scrub before the
+      // March only reads, then expects every operation of the run in consecutive cycles and an idle
+      // cycle after the last one.
       if (sram_backdoor_pkg::march_requests != march_seen) begin
          march_seen = sram_backdoor_pkg::march_requests;
          march_on = sram_backdoor_pkg::march_wanted;
          march_op = 0;
       end
-      if (march_on && (march_op > 0 || ce_in !== 1'b0)) begin
+      if (march_on && (march_op > 0 || (ce_in !== 1'b0 && we_in !== 1'b0))) begin
          if (march_op == 2560) begin
             if (ce_in !== 1'b0)
                march_mismatch($sformatf("%m: enable %b in the cycle after March C- operation 2559, expected the macro idle after the run", ce_in));
