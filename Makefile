@@ -123,12 +123,14 @@ $(BUILD)/detail_route.odb: $(BUILD)/global_route.odb $(BUILD)/detail_route.key
 # this stage reads its database back with its own extraction.
 $(BUILD)/eco.odb: $(BUILD)/detail_route.odb $(BUILD)/eco.key
 	$(call ROUTE_RUN,eco)
-# Tie cells beside their loads, with a route of the changed nets
+# Tie cells beside their loads on a routed database, with a route of the changed nets. Since the
+# floorplan stage gives each tie load its own cell, the chain no longer runs this stage; it is
+# kept for the layout of commit d372cea, whose eco.odb it takes.
 $(BUILD)/eco_ties.odb: $(BUILD)/eco.odb $(BUILD)/eco_ties.key
 	$(call ROUTE_RUN,eco_ties)
 
 # Filler, final database, netlist, parasitics and GDS
-$(BUILD)/6_final.odb: $(if $(SKIP_CHAIN),,$(BUILD)/eco_ties.odb) $(BUILD)/final.key
+$(BUILD)/6_final.odb: $(if $(SKIP_CHAIN),,$(BUILD)/eco.odb) $(BUILD)/final.key
 	$(call ROUTE_RUN,final)
 	FLOW_HOME=$(FLOW_HOME) bash flow/stream.sh $(BUILD) > /dev/null || { tail -20 $(BUILD)/logs/stream.log; rm -f $@; exit 1; }
 
@@ -226,7 +228,7 @@ image: $(PLACED_ODB)
 	FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=$(BUILD)/$(PLACED).def -rd png_file=runs/placement.png -rd width=800 -r flow/image.py >> $(BUILD)/logs/image.log 2>&1
 
 # The routed block, or with ROUTED=global_route the block before detailed routing
-ROUTED ?= eco_ties
+ROUTED ?= eco
 .PHONY: route_image
 route_image: $(if $(SKIP_CHAIN),,$(BUILD)/$(ROUTED).odb)
 	STAGE=$(ROUTED) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/export_def.tcl > $(BUILD)/logs/route_image.log 2>&1

@@ -31,6 +31,16 @@ source [file join [file dirname [info script]] eco_setup.tcl]
 set swapped [eco_setup_swaps 6.0]
 puts "eco: $swapped cells swapped for setup on the extraction"
 if {$swapped} { report_corners "eco after the last setup swaps" }
+
+# Hold after the reroute
+# The ECO's edits leave an endpoint under the hold margin without a buffer where its setup slack is
+# too small for one, and the reroute moves hold by a few picoseconds more: in the layout run of
+# 98a43e8 one such endpoint, a write queue drain address into a back-pointer macro, kept 4.2 ps on
+# the edits' estimate and read -0.02 ps at FF at sign-off. Threshold swaps on its path slow it
+# without a wire, up to the plan's 8 ps for the chip's flat timing, while setup keeps 6 ps.
+set hold_swapped [eco_hold_swaps 8.0 6.0]
+puts "eco: $hold_swapped cells swapped for hold on the extraction"
+if {$hold_swapped} { report_corners "eco after the hold swaps" }
 report_design_area
 foreach scene {slow fast} {
   report_clock_skew -setup -scenes $scene

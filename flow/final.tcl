@@ -1,6 +1,6 @@
 # Filler, final database, netlist and parasitics
 source [file join [file dirname [info script]] common.tcl]
-load_stage eco_ties
+load_stage eco
 
 # Nets named like a cell
 # A Verilog netlist cannot hold a wire and an instance of one name, and the clock tree stage

@@ -48,4 +48,24 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
+# One tie cell for each load, placed with it
+# Synthesis leaves one tie cell for the whole block. In the layout run at 15b3ae6 its net reached
+# the constant bits of registers in three banks, about 200 um apart, and read 0.393 ns of slew at
+# SS against 0.32 ns. Each load now gets its own tie cell before placement.
+set tie_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^TIE(LO|HI)x1_ASAP7} $name] && [lsearch $tie_masters $name] < 0} { lappend tie_masters $name }
+}
+foreach cell $tie_masters {
+  set port [expr {[string match TIELO* $cell] ? "L" : "H"}]
+  set lib_cell [lindex [get_lib_cells */$cell] 0]
+  repair_tie_fanout -separation 0 [get_name [get_property $lib_cell library]]/$cell/$port
+}
+set ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^TIE(LO|HI)x1_ASAP7} [[$inst getMaster] getName]]} { incr ties }
+}
+puts "floorplan: $ties tie cells after the fanout repair ([join $tie_masters {, }])"
+
 save_stage floorplan
