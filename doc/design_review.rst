@@ -371,7 +371,10 @@ These were found after the reviews, while the block was taken to layout.
      - An endpoint that meets hold takes a hold buffer only with 45 ps of
        setup slack (the margin of 6 ps and the buffer). The ECO's read-back
        stage swaps thresholds on the paths under 6 ps at SS on its own
-       extraction, which moves no wire (commit ``ed3389e``).
+       extraction, which moves no wire, and swaps LVT cells on the paths of
+       endpoints under 8 ps of hold at FF to RVT, from the launch flop on,
+       keeping each swap only while every path through the cell keeps 6 ps
+       of setup.
      - the read-back stage by hand on the closure run's ECO database, then
        the next closure run
      - setup passes in the layout run of the RTL of ``98a43e8`` (the
@@ -379,24 +382,19 @@ These were found after the reviews, while the block was taken to layout.
        rule left one endpoint at 4.2 ps of hold without a buffer, which the
        reroutes took to -0.02 ps at FF: open
    * - LF-15
-     - A miss outstanding at a BIST start finishes in the drain: the fill is
-       looked up under the hold, installs the line and sets the requester's
-       back-pointer, and so do a merged waiter and a replay parked on the
-       entry. The March then clears those back-pointers while the L1s hold
-       the lines, so a later miss of that L1 under another synonym leaves
-       two copies, and a probe-invalidate misses the first.
+     - A miss outstanding at a BIST start finishes in the drain: the fill
+       installs the line and sets the requester's back-pointer, and so do a
+       merged waiter and a replay parked on the entry. The March then clears
+       those back-pointers while the L1s hold the lines, so a later miss of
+       that L1 under another synonym leaves two copies, and a
+       probe-invalidate misses the first.
      - serious
-     - A fill or replay granted while the hold is set records no
-       back-pointer and back-invalidates each L1 copy it would have
-       recorded; a fill under the hold reserves a back-invalidate slot.
-       Software starts BIST only while the L1s hold no line and wait for no
-       result (interface, BIST).
-     - ``+test=bist_drain`` (the miss, the start, the fill in the drain,
-       the run and a miss under another synonym) and ``+test=mbist``
-       (fills and a parked replay in the drain); both fail on the RTL
-       before the fix
-     - passes in the bench and in the sign-off of the layout run of the
-       RTL of ``98a43e8`` (bench, gate-level simulation, equivalence)
+     - Before the March the banks read every set and back-invalidate each L1
+       copy that the back-pointers show (MBIST, Start and drain).
+     - ``+test=mbist``: the drain sequence (a miss, the start, the fill in
+       the drain, the run and a miss under another synonym), and fills and a
+       parked replay in the drain
+     - passes in the bench
    * - LF-16
      - The AHB-Lite slave left reset two ``hclk`` edges after ``hresetn``
        rose, behind its synchronizer, and completed a transfer in the first
@@ -427,12 +425,27 @@ These were found after the reviews, while the block was taken to layout.
      - open: 0.9981 lookups a cycle against at least 1.0 (pending row)
    * - LF-18
      - The block has one tie cell, and synthesis hangs on it the lookup
-       registers' bank bits, which are constant in each bank. In the layout
-       run of the RTL of ``98a43e8`` its net ran about 200 um between banks,
-       and the sign-off read 0.393 ns of slew on a register's D pin against
-       0.32 ns, in every mode and corner.
+       registers' bank bits, which are constant in each bank. In a layout
+       its net ran about 200 um between banks, and the sign-off read 0.393 ns
+       of slew on a register's D pin against 0.32 ns, in every mode and
+       corner.
      - minor
-     - The ECO stage ``eco_ties`` gives each load but the nearest its own
-       tie cell beside it and routes the changed nets (commit ``d372cea``).
+     - The floorplan stage gives each tie load its own tie cell
+       (``repair_tie_fanout``), which placement puts beside it.
      - sign-off electrical
-     - passes in that run's second sign-off (electrical 19 of 19)
+     - pending the layout run of commit ``3a2e6f5``
+   * - LF-19
+     - The start reaches the core domain several core cycles after the
+       ``BIST_CTRL`` write's address phase, and a fill or replay looked up
+       in those cycles records its back-pointers before the hold rises. The
+       March clears them while the L1 holds the line, so the L1 can hold it
+       under two synonyms after the run. A software rule could not close the
+       window, since the mesh stop sends a fill whenever it arrives.
+     - serious
+     - The scrub of LF-15 back-invalidates every copy that the back-pointers
+       show, whenever its lookup fell.
+     - ``+test=mbist``: the fill 0 and 1 core cycles after the address
+       phase, alone, with a merged read and with a parked read for
+       ownership, each followed by a read at another synonym after the run;
+       it fails on the RTL of ``b494622``
+     - passes in the bench

@@ -96,20 +96,24 @@ clock running, as the interface's Reset section gives.
 BIST
 ----
 
-BIST clears all back-pointers, so software must start it only at boot or
-after flushing both L1s. From the start write to the end of the run the block
-looks up no new L1 request and no probe. Both are still taken into their
-input queues while there is room or credit, and wait there for the end of
-the run. Until its tracker, pipeline and queues are empty it keeps taking
-evictions and fills, and only then does the run begin. A fill or replay in
-that drain back-invalidates the L1 copies it delivers, so an L1 with a miss
-outstanding at the start sees a back-invalidate for that line and asks again
-after the run (interface, BIST). The mesh stop must
-keep delivering fills while it waits for probe credits. Start, status and
-results are reached through the AHB-Lite registers ``BIST_CTRL``,
-``STATUS``, ``BIST_FAIL`` and ``BIST_CYCLES``. A run of March C- over the 16
-macros takes 2,593 ``core_clk`` cycles from the start write to the end
-(bench run ``test=mbist``).
+From the start write to the end of the run the block looks up no new L1
+request and no probe. Both are still taken into their input queues while
+there is room or credit, and wait there for the end of the run. Until its
+tracker, pipeline and queues are empty it keeps taking evictions and fills,
+so misses, merged reads and parked requests outstanding at the start finish
+in this drain. Since the run clears every back-pointer, the block then sends
+a back-invalidate (kind invalidate) for each line that an L1 holds by its
+back-pointers, whenever its fill or hit was looked up, and only then runs
+March C- (interface, BIST). An L1 therefore loses every line at a run and
+asks again afterwards. The run leaves every L2 tag invalid, and the block
+sends nothing for the L2's lines. The mesh stop must keep delivering fills
+while it waits for probe credits, and the L1s must take back-invalidates.
+Start, status and results are reached through the AHB-Lite registers
+``BIST_CTRL``, ``STATUS``, ``BIST_FAIL`` and ``BIST_CYCLES``. On an idle
+block a run takes 3,076 ``core_clk`` cycles by ``BIST_CYCLES`` and 3,099 from
+the start write to the ``STATUS`` read that sees done (bench run
+``test=mbist``); each further L1 copy in one set of one bank adds a cycle
+(MBIST, Run length).
 
 Clocks
 ------

@@ -557,29 +557,31 @@ BIST
 A write of 1 to ``BIST_CTRL`` is carried to the core domain as a pulse.
 The block then starts no lookup for a new L1 request or probe, but keeps
 looking up evictions, fills and replays until the banks, the write queues,
-the tracker and the result and back-invalidate queues are empty. Since the
-run clears every back-pointer, a fill or replay looked up then records none,
-and back-invalidates (kind invalidate) each L1 copy that it would have
-recorded: the requester's and a merged waiter's for a fill, the requester's
-for a replay that hits. Under the L1 rule of the integration notes the L1
-discards that data and asks again, and the request waits for the end of the
-run. Requests and
+the tracker and the result and back-invalidate queues are empty. Requests and
 probes that arrive meanwhile are still taken into their input queues while
 there is room (``l1_req_ready``) or credit, and wait there for the end of the
 run. An eviction that arrives during the run waits in its queue too.
+
+Since the run clears every back-pointer, the block then reads every set of
+the four banks once and sends one back-invalidate (kind invalidate) for each
+line that an L1 holds by its back-pointers, naming each L1 at the synonym it
+holds. A back-pointer or tag way with bad parity reads as not present, as in
+a lookup. This covers every copy that a fill, a merged read, a replay or a hit
+delivered before the run, whenever it was looked up. Under the L1 rule of the
+integration notes the L1 drops the line and asks again after the run.
+
 It then runs March C- on all 16 macros in parallel, with the words all zeros
 or all ones: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0);
 up (r0). The run ends with every word zero, which is the invalid encoding, and
 admission reopens. ``STATUS`` shows busy during the run and done and pass
 after it, and ``BIST_FAIL`` shows which macros failed. A start while busy is
-ignored. ``BIST_CYCLES`` stops at 0xFFFF, and the wait for an empty pipeline
-has no time-out. ``hresetn`` does not stop a run. A core reset does, and its sweep
-leaves the arrays invalid.
+ignored. ``BIST_CYCLES`` stops at 0xFFFF, and the waits for an empty pipeline
+and for back-invalidate queue room have no time-out. ``hresetn`` does not stop
+a run. A core reset does, and its sweep leaves the arrays invalid.
 
-Software must start BIST only while the L1s hold no line and have no
-request without its result, at boot or after flushing them, and the L1s must
-send no request until the start write has completed, because the run clears
-every back-pointer and a hit looked up before the hold delivers a line that
-the block no longer tracks. Misses outstanding at the start finish in the
-drain as given above. The mesh stop must keep delivering fills while it waits
-for probe credits.
+BIST may be started with lines in the L1s and with misses, merged reads and
+parked requests outstanding: those finish in the drain, and the copies they
+deliver are back-invalidated before the March. The run also leaves every L2
+tag invalid, and the block sends nothing for the lines that the L2 held. While
+the run waits, the mesh stop must keep delivering fills, also while it waits
+for probe credits, and the L1s must take back-invalidates.

@@ -9,7 +9,8 @@ the controller runs them in parallel with a single address sequence. Every macro
 sits behind its own collar (``mbist_collar``), which switches the macro
 between the bank pipeline and the controller, compares the read data and keeps
 a sticky fail flag. The same controller also writes zeros into all words
-after each core reset. Software starts a run and reads its result through the
+after each core reset, and before each run it has the banks scrub their
+back-pointers (see *Start and drain*). Software starts a run and reads its result through the
 AHB-Lite registers given in *Synonym resolver interface*, section *AHB-Lite
 registers*.
 
@@ -70,40 +71,31 @@ result. On an idle block the count is:
 =========  ======  =====================================================================
 phase      cycles  why
 =========  ======  =====================================================================
-drain      1       the pipeline is already idle, so the controller takes the macros at once
+drain      1       the pipeline is already idle, so the scrub starts at once
+scrub      512     two cycles a set for the 256 sets: the banks read the set in the first,
+                   and the controller steps in the second once no bank has a copy left
 March      2,560   one operation a cycle
 settle     3       the last read is compared at the end of the second cycle, and the flags
                    are latched at the end of the third
-total      2,564   ``BIST_CYCLES`` = 0x0A04
+total      3,076   ``BIST_CYCLES`` = 0x0C04
 =========  ======  =====================================================================
 
-The bench run ``+test=mbist`` (seed 1) in the sign-off bench check at commit
-``a72b6bf`` printed ``BIST_CYCLES 2564`` and the figure
-``mbist_cycles 2591``; with the RTL of commit ``98a43e8``, whose AHB-Lite
-slave leaves reset two ``hclk`` edges earlier, the same run prints
-``BIST_CYCLES 2564`` and ``mbist_cycles 2593``, and the table below, traced at
-``a72b6bf``, was not traced again. The figure is taken by the testbench from the end of
-the ``BIST_CTRL`` write on AHB-Lite to the end of the ``STATUS`` read that
-sees done. It therefore also holds part of the register crossing and the
-polling:
+A bank sends one scrub back-invalidate a cycle. In a set where a bank holds
+L1 copies in n ways, the set takes n − 1 cycles more, counted for the bank
+with the most, and each cycle waits while the back-invalidate queue has fewer
+than four free slots. A drain with outstanding misses takes as long as their
+fills take to arrive.
 
-======================================================================  ===========
-term                                                                    core cycles
-======================================================================  ===========
-``BIST_CYCLES``                                                         2,564
-cycles counted before the start write completes on AHB-Lite             −10
-from done to the ``STATUS`` read that samples it in the core domain     +26
-return of that read to the testbench                                    +11
-``mbist_cycles``                                                        2,591
-======================================================================  ===========
-
-Only the first line follows from the RTL alone. The other three depend on the
-phase between ``hclk`` and ``core_clk`` and on where the polling loop stands
-when done rises, and they were read from a trace of the same run with a
-monitor bound into the testbench, which is not part of the repository. In that
-run the previous poll sampled ``STATUS`` 6 cycles before done, and polls came
-every 31 or 32 core cycles. The figure can differ by up to about one poll
-period between runs, while ``BIST_CYCLES`` stays at 2,564.
+The bench run ``+test=mbist`` (seed 1) prints ``BIST_CYCLES 3076`` and the
+figure ``mbist_cycles 3099`` (bench check of the sign-off at commit ``3a2e6f5``). The
+figure is taken by the testbench from the end of the ``BIST_CTRL`` write on
+AHB-Lite to the end of the ``STATUS`` read that sees done, so its 23 cycles
+over ``BIST_CYCLES`` are the start's crossing before the write completes, the
+wait from done to the ``STATUS`` read that samples it in the core domain, and
+that read's return. They depend on the phase between ``hclk`` and
+``core_clk`` and on where the polling loop stands when done rises, so the
+figure can differ by up to about one poll period (31 or 32 core cycles)
+between runs, while ``BIST_CYCLES`` stays at 3,076.
 
 Collar
 ------
@@ -158,10 +150,7 @@ busy), sends clear to the collars and clears done, pass, ``BIST_FAIL`` and
 ``BIST_CYCLES``. A start that arrives while a run is in progress is ignored.
 
 The hold closes admission to new request and probe lookups. Evictions, fills
-and replays are still admitted to let outstanding misses finish, and each
-bank marks a lookup granted under the hold so that a fill or replay records
-no back-pointer and back-invalidates the L1 copies it delivers (interface,
-BIST); a fill under the hold reserves a back-invalidate slot for that. The
+and replays are still admitted to let outstanding misses finish. The
 controller then waits until the core reports its pipeline idle for a whole
 cycle, which requires all of the following:
 
@@ -170,14 +159,30 @@ cycle, which requires all of the following:
 * no tracker entry in use
 * empty result and back-invalidate queues
 
-Only then does it take the macros. The wait has no time-out. The mesh stop
-must deliver the fill for each outstanding miss, and results and
-back-invalidates must be accepted at the pins. When the flags are latched at
-the end of the run, the hold drops in the same cycle as done is set and
-admission reopens. Requests and probes waiting in their input queues stay
-there until then, and are looked up against the cleared arrays afterwards.
-Because the run clears every back-pointer, it may only be started under the
-conditions that the interface's BIST section gives.
+The wait has no time-out. The mesh stop must deliver the fill for each
+outstanding miss, and results and back-invalidates must be accepted at the
+pins. From then on the banks grant nothing until the run ends.
+
+Since the run clears every back-pointer, the banks then scrub them. The
+controller steps one set address through 0 to 255, and all four banks read
+their four macros at it through their functional ports, with the collars
+still on the bank side. In the cycle after the read, each bank finds the ways
+whose back-pointers show an L1 copy (a pointer or tag way with bad parity
+reads as not present) and takes the lowest one not yet sent, if the
+back-invalidate queue has a free slot for each bank. The next cycle reads the
+same set again, and the bank back-invalidates that way's copies, with the
+line from the way's tag, the set and the bank, and each L1 at the synonym it
+holds. The controller steps to the next set once no bank has a way left, and
+takes the macros for the March after the last set. Each scrub
+back-invalidate takes its queue slot like a grant, so the queue never
+overflows. A copy that a fill or replay delivered in the drain, or one that
+was delivered before the start, is back-invalidated by the scrub, whenever
+its lookup fell.
+
+When the flags are latched at the end of the run, the hold drops in the same
+cycle as done is set and admission reopens. Requests and probes waiting in
+their input queues stay there until then, and are looked up against the
+cleared arrays afterwards.
 
 Registers
 ---------
@@ -209,7 +214,7 @@ The bench run ``+test=mbist`` made this sequence on an idle block:
    read   0x008  0x0000_0003   ready, busy (repeated while the run lasts)
    read   0x008  0x0000_000D   ready, done, pass
    read   0x024  0x0000_0000   no macro failed
-   read   0x028  0x0000_0A04   2,564 cycles
+   read   0x028  0x0000_0C04   3,076 cycles
 
 The results stay until the next start or core reset.
 
@@ -240,18 +245,22 @@ set in ``BIST_FAIL``. The bit index is ``4*bank + k`` with ``k`` = 0 tag A,
 back-pointer I macro of bank 2, for example, reads 0x0000_0800. The flag
 records only that some read of that macro differed in at least one bit, with
 no address or bit position. The run always goes to the end, which keeps
-``BIST_CYCLES`` the same as for a pass, and the failing macro's words need not
-be zero afterwards.
+``BIST_CYCLES`` the same as for a pass with the same L1 copies, and the
+failing macro's words need not be zero afterwards.
 
 The bench run ``test=mbist`` checks both sides of this. During the first run
-on an idle block, every macro model compares its pins, cycle by cycle, with
-the March C- table above (enable, write enable, address, and the data of each
-write), and the run fails at the first operation that differs. Two more runs
+on an idle block, every macro model compares its pins, cycle by cycle from
+the first write on (the scrub before it only reads), with the March C- table
+above (enable, write enable, address, and the data of each write), and the
+run fails at the first operation that differs. Two more runs
 at the end of the case each hold one bit of one word at a fixed value in one
 macro model: bit 77 of word 0x5A stuck at 0 in ``u_bank1_tag_b`` must give
 ``BIST_FAIL`` 0x0000_0020, and bit 30 of word 0xC3 stuck at 1 in
 ``u_bank2_bp_i`` must give 0x0000_0800, each with ``STATUS`` reading done
-without pass and ``BIST_CYCLES`` as for a passing run.
+without pass and ``BIST_CYCLES`` as for a passing run on an idle block plus
+one cycle for each further L1 copy in one set of one bank, which the
+reference model counts (the first of the two runs starts with two copies in
+one set of bank 2, and takes 3,077 cycles).
 
 A gate-level simulation of MBIST needs the project's own macro models, which
 the sign-off configuration names. The kit's behavioural model ORs a write

@@ -360,19 +360,20 @@ A BIST controller near the north edge runs March C- on all 16 macros in
 parallel, with words of all zeros or all ones: up (w0), up (r0, w1), up (r1,
 w0), down (r0, w1), down (r1, w0), up (r0). The tag and back-pointer macros
 have the same depth, so one address sequence serves both. The run takes
-10 × 256 = 2,560 operations, and with the synchronization of the start and the
-status read it comes to about 2,600 core cycles against the 6,000-cycle boot
-budget.
+10 × 256 = 2,560 operations, the scrub before it two cycles for each of the
+256 sets, and with the synchronization of the start and the status read it
+comes to about 3,100 core cycles against the 6,000-cycle boot budget.
 
 Software starts the run by writing ``BIST_CTRL``. The start reaches the core
 domain as a pulse, so a later ``hresetn`` cannot cut the run short. The start
 closes admission to new L1 requests and probes but keeps evictions, fills and
 replays moving until the tracker, the pipeline and the queues are empty. Only
-then does the controller take the macros. Pass, busy, done, the fail flag of
-each macro and the cycle count are core-domain registers. The run ends with
-all words at zero, which is the invalid encoding, so the run also clears the
-back-pointers. For that reason BIST may only be started at boot or after the
-L1s have been flushed.
+then do the banks scrub their back-pointers: they read every set once and
+back-invalidate each L1 copy that the back-pointers show, since the run ends
+with all words at zero, which is the invalid encoding, and so also clears the
+back-pointers. Only then does the controller take the macros. Pass, busy,
+done, the fail flag of each macro and the cycle count are core-domain
+registers.
 
 Collars
 ^^^^^^^
