@@ -62,9 +62,14 @@ foreach cell $tie_masters {
   set lib_cell [lindex [get_lib_cells */$cell] 0]
   repair_tie_fanout -separation 0 [get_name [get_property $lib_cell library]]/$cell/$port
 }
+# The repair places each new tie cell at its load, which has no place yet, so every one would sit at
+# the core's corner and fail the grid checks of the next stages; global placement places them.
 set ties 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^TIE(LO|HI)x1_ASAP7} [[$inst getMaster] getName]]} { incr ties }
+  if {[regexp {^TIE(LO|HI)x1_ASAP7} [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+    incr ties
+  }
 }
 puts "floorplan: $ties tie cells after the fanout repair ([join $tie_masters {, }])"
 
