@@ -169,23 +169,23 @@ module bank_pipeline
     end
   end
 
-  // The scrub reads all four macros at its set. The banks grant nothing during the scrub, so the
-  // set is simply ORed in.
-  assign read_set = granted.line[9:2] | ({8{scrub}} & scrub_set);
-  assign read[MACRO_TAG_A] = (|grant) | scrub;
-  assign read[MACRO_TAG_B] = (|grant) | scrub;
-  assign read[MACRO_BP_D] = (grant[SRC_REPLACEMENT] | grant[SRC_PROBE] | scrub)
+  assign read_set = granted.line[9:2];
+  assign read[MACRO_TAG_A] = |grant;
+  assign read[MACRO_TAG_B] = |grant;
+  assign read[MACRO_BP_D] = (grant[SRC_REPLACEMENT] | grant[SRC_PROBE])
                           | ((grant[SRC_REPLAY] | grant[SRC_REQUEST]) & (~granted.l1 | granted.own));
-  assign read[MACRO_BP_I] = (grant[SRC_REPLACEMENT] | grant[SRC_PROBE] | scrub)
+  assign read[MACRO_BP_I] = (grant[SRC_REPLACEMENT] | grant[SRC_PROBE])
                           | ((grant[SRC_REPLAY] | grant[SRC_REQUEST]) & (granted.l1 | granted.own));
 
   // macro ports, writes drain where the lookup does not read
+  // The scrub reads all four macros at its set. The banks grant nothing and the write queues are
+  // empty during the scrub, so its set is a third term of the address, off the grant's path.
   assign drained = drain_valid & ~read & {4{~bist_active}};
-  assign mem_ce = read | drained;
+  assign mem_ce = read | drained | {4{scrub}};
   assign mem_we = drained;
 
   for (genvar m = 0; m < 4; m++) begin : g_addr
-    assign mem_addr[m] = ({8{read[m]}} & read_set) | ({8{drained[m]}} & drain_set[m]);
+    assign mem_addr[m] = ({8{read[m]}} & read_set) | ({8{drained[m]}} & drain_set[m]) | ({8{scrub}} & scrub_set);
   end
 
   always_ff @(posedge clk) begin
@@ -198,8 +198,7 @@ module bank_pipeline
 
   always_ff @(posedge clk) begin
     rd_lookup <= granted;
-    rd_lookup.line[9:2] <= read_set;
-    rd_pointer_read <= read[MACRO_BP_I:MACRO_BP_D];
+    rd_pointer_read <= read[MACRO_BP_I:MACRO_BP_D] | {2{scrub}};
   end
 
   // RD
@@ -227,7 +226,7 @@ module bank_pipeline
     assign way = rd_tag[w / 4][TAG_WAY_BITS*(w%4) +: TAG_WAY_BITS];
     assign error = ^way;
     assign rd_tag_odd[w] = error;
-    assign rd_tag_error[w] = rd_valid & error;
+    assign rd_tag_error[w] = (rd_valid | scrub_current) & error;
     assign rd_hit[w] = rd_valid & (way[30:28] != ST_INVALID) & ~(cfg_parity_enable & error)
                      & (way[TAG_BITS-1:0] == rd_lookup.line[LINE_BITS-1:10]);
     assign rd_way_shared[w] = way[30:28] == ST_SHARED;
@@ -246,10 +245,11 @@ module bank_pipeline
   end
 
   // Scrub: while RD holds the words of the scrub set (scrub_current), it selects the lowest way
-  // that shows an L1 copy and has not been sent, and DC back-invalidates that way's copies. A
-  // pointer or tag with bad parity reads as not present, as in a lookup. A way is taken only while
-  // the back-invalidate queue has a slot free for each bank, and the controller moves to the next
-  // set once every bank has sent all ways of this one.
+  // whose back-pointers show an L1 copy and that has not been sent, and DC back-invalidates that
+  // way's copies. A pointer with bad parity reads as not present, as in a lookup, and DC drops the
+  // message of a way whose tag has bad parity. A way is taken only while the back-invalidate queue
+  // has a slot free for each bank. The bank reports the set done a cycle later, from a register,
+  // and the controller then steps to the next set.
   logic [WAYS-1:0] scrub_copy;
   logic [WAYS-1:0] scrub_pending;
   logic [WAYS-1:0] scrub_select;
@@ -257,23 +257,30 @@ module bank_pipeline
   logic dc_scrub;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_scrub_copy
-    assign scrub_copy[w] = ((rd_bp[0][BP_WAY_BITS*w] & ~(cfg_parity_enable & rd_pointer_odd[0][w]))
-                          | (rd_bp[1][BP_WAY_BITS*w] & ~(cfg_parity_enable & rd_pointer_odd[1][w])))
-                         & ~(cfg_parity_enable & rd_tag_odd[w]);
+    assign scrub_copy[w] = (rd_bp[0][BP_WAY_BITS*w] & ~(cfg_parity_enable & rd_pointer_odd[0][w]))
+                         | (rd_bp[1][BP_WAY_BITS*w] & ~(cfg_parity_enable & rd_pointer_odd[1][w]));
   end
 
   assign scrub_pending = scrub_copy & ~scrub_sent & {WAYS{scrub_current}};
-  assign scrub_select = scrub_pending & (~scrub_pending + WAYS'(1)) & {WAYS{scrub_room}};
+
+  always_comb begin
+    scrub_select = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      scrub_select[w] = scrub_room & scrub_pending[w] & ~(|(scrub_pending & WAYS'((1 << w) - 1)));
+    end
+  end
+
   assign scrub_take = |scrub_select;
-  assign scrub_set_done = (scrub_pending & ~scrub_select) == '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       scrub_sent <= '0;
       dc_scrub <= 1'b0;
+      scrub_set_done <= 1'b0;
     end else begin
       scrub_sent <= scrub_current ? (scrub_sent | scrub_select) : '0;
       dc_scrub <= scrub_take;
+      scrub_set_done <= (scrub_pending & ~scrub_select) == '0;
     end
   end
 
@@ -545,8 +552,10 @@ module bank_pipeline
 
   always_comb begin
     binv_present = '0;
-    if (remove | probe_downgrade | dc_scrub) begin
+    if (remove | probe_downgrade) begin
       binv_present = present;
+    end else if (dc_scrub) begin
+      binv_present = present & {2{~(cfg_parity_enable & way_error)}};
     end else if (request_hit) begin
       for (int k = 0; k < 2; k++) begin
         if (dc_lookup.l1 == 1'(k)) begin
@@ -559,8 +568,9 @@ module bank_pipeline
   end
 
   assign binv_downgrade = probe_downgrade;
-  // the scrub's line is the tag of its way in this bank's set
-  assign binv_line = dc_scrub ? {way_old[TAG_BITS-1:0], dc_set, 2'(BANK)} : dc_lookup.line;
+  // The scrub's line is the tag of its way in this bank's set. The controller holds the set until
+  // the bank has reported it done, a cycle after DC.
+  assign binv_line = dc_scrub ? {way_old[TAG_BITS-1:0], scrub_set, 2'(BANK)} : dc_lookup.line;
   assign binv_push = |binv_present;
   assign binv_data = {binv_downgrade,
                       binv_present[1] ? holder[1] : 2'd0, binv_present[1],

@@ -12,8 +12,8 @@ module mbist_controller (
   input  logic start,
   input  logic pipeline_idle,
 
-  // scrub before the March: the banks read set bist_addr while bist_scrub is high, and their read
-  // words stand in RD while scrub_current is high
+  // scrub before the March: the banks read set bist_addr while bist_scrub is high, their read
+  // words stand in RD while scrub_current is high, and scrub_set_done reports a cycle later
   output logic bist_scrub,
   output logic scrub_current,
   input  logic scrub_set_done,
@@ -62,6 +62,8 @@ module mbist_controller (
   logic [2:0] next_element;
   logic [7:0] next_address;
   logic next_write_phase;
+  logic scrub_checked;
+  logic scrub_step;
 
   // March C- sequence
   // Elements 0 and 5 have a single write or read, the others a read then a write.
@@ -131,12 +133,12 @@ module mbist_controller (
           end
         end
 
-        // one set at a time in all four banks, two cycles a set when no bank has a copy in it
+        // one set at a time in all four banks, three cycles a set when no bank has two copies in it
         SCRUB: begin
-          if (scrub_current && scrub_set_done) begin
+          if (scrub_step) begin
             bist_addr <= bist_addr + 8'd1;
           end
-          if (scrub_current && scrub_set_done && bist_addr == 8'd255) begin
+          if (scrub_step && bist_addr == 8'd255) begin
             state <= MARCH;
             own <= 1'b1;
             bist_ce <= 1'b1;
@@ -183,12 +185,17 @@ module mbist_controller (
   assign busy = bist_hold;
   assign bist_scrub = state == SCRUB;
 
-  // The words of a new scrub set reach RD in the second cycle after the step.
+  // The words of a new scrub set reach RD in the second cycle after the step, and the banks report
+  // on them a cycle later.
+  assign scrub_step = scrub_checked && scrub_set_done;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       scrub_current <= 1'b0;
+      scrub_checked <= 1'b0;
     end else begin
-      scrub_current <= state == SCRUB && !(scrub_current && scrub_set_done);
+      scrub_current <= state == SCRUB && !scrub_step;
+      scrub_checked <= scrub_current && !scrub_step;
     end
   end
 

@@ -471,10 +471,11 @@ module resolver_core
   end
 
   assign result_down = 3'(request_popped) + 3'(replay_popped);
-  // A scrub back-invalidate takes its slot like a grant. No lookup is granted during the scrub, so
-  // at most four slots are taken in a cycle.
-  assign binv_down = 3'(request_popped) + 3'(replay_popped) + 3'(probe_popped) + 3'(eviction_popped)
-                   + 3'(scrub_taken[0]) + 3'(scrub_taken[1]) + 3'(scrub_taken[2]) + 3'(scrub_taken[3]);
+  // A scrub back-invalidate takes its slot like a grant. No lookup is granted from the cycle before
+  // the scrub to the end of the March, so a scrub slot and a grant's never come in one cycle, and
+  // each bank's scrub slot shares a term of the sum with one source.
+  assign binv_down = 3'(request_popped | scrub_taken[0]) + 3'(replay_popped | scrub_taken[1])
+                   + 3'(probe_popped | scrub_taken[2]) + 3'(eviction_popped | scrub_taken[3]);
 
   always_comb begin
     result_room = '0;

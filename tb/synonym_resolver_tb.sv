@@ -2431,6 +2431,10 @@ module synonym_resolver_tb;
       wait_quiet($sformatf("fills before BIST eviction offset %0d", offset));
 
       // eviction of line A at the chosen edge
+      // After the core reset the slave sends CONFIG across again, and the crossing then waits its quiet
+      // count (interface, AHB-Lite registers); the start write is timed on an idle crossing, as when
+      // the start was found, so the bench lets that traffic end first.
+      wait_cycles(60);
       missed_before = model.evictions_missed;
       eviction_edge = -1;
       align_phase();
