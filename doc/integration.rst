@@ -110,7 +110,7 @@ sends nothing for the L2's lines. The mesh stop must keep delivering fills
 while it waits for probe credits, and the L1s must take back-invalidates.
 Start, status and results are reached through the AHB-Lite registers
 ``BIST_CTRL``, ``STATUS``, ``BIST_FAIL`` and ``BIST_CYCLES``. On an idle
-block a run takes 3,076 ``core_clk`` cycles by ``BIST_CYCLES`` and 3,099 from
+block a run takes 3,332 ``core_clk`` cycles by ``BIST_CYCLES`` and 3,352 from
 the start write to the ``STATUS`` read that sees done (bench run
 ``test=mbist``); each further L1 copy in one set of one bank adds a cycle
 (MBIST, Run length).

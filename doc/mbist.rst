@@ -72,12 +72,13 @@ result. On an idle block the count is:
 phase      cycles  why
 =========  ======  =====================================================================
 drain      1       the pipeline is already idle, so the scrub starts at once
-scrub      512     two cycles a set for the 256 sets: the banks read the set in the first,
-                   and the controller steps in the second once no bank has a copy left
+scrub      768     three cycles a set for the 256 sets: the banks read the set in the
+                   first, select in the second, and report the set done from a register in
+                   the third, in which the controller steps
 March      2,560   one operation a cycle
 settle     3       the last read is compared at the end of the second cycle, and the flags
                    are latched at the end of the third
-total      3,076   ``BIST_CYCLES`` = 0x0C04
+total      3,332   ``BIST_CYCLES`` = 0x0D04
 =========  ======  =====================================================================
 
 A bank sends one scrub back-invalidate a cycle. In a set where a bank holds
@@ -86,16 +87,16 @@ with the most, and each cycle waits while the back-invalidate queue has fewer
 than four free slots. A drain with outstanding misses takes as long as their
 fills take to arrive.
 
-The bench run ``+test=mbist`` (seed 1) prints ``BIST_CYCLES 3076`` and the
-figure ``mbist_cycles 3099`` (bench check of the sign-off at commit ``3a2e6f5``). The
+The bench run ``+test=mbist`` (seed 1) prints ``BIST_CYCLES 3332`` and the
+figure ``mbist_cycles 3352`` (bench check of the sign-off at commit ``8954192``). The
 figure is taken by the testbench from the end of the ``BIST_CTRL`` write on
-AHB-Lite to the end of the ``STATUS`` read that sees done, so its 23 cycles
+AHB-Lite to the end of the ``STATUS`` read that sees done, so its 20 cycles
 over ``BIST_CYCLES`` are the start's crossing before the write completes, the
 wait from done to the ``STATUS`` read that samples it in the core domain, and
 that read's return. They depend on the phase between ``hclk`` and
 ``core_clk`` and on where the polling loop stands when done rises, so the
 figure can differ by up to about one poll period (31 or 32 core cycles)
-between runs, while ``BIST_CYCLES`` stays at 3,076.
+between runs, while ``BIST_CYCLES`` stays at 3,332.
 
 Collar
 ------
@@ -169,11 +170,14 @@ their four macros at it through their functional ports, with the collars
 still on the bank side. In the cycle after the read, each bank finds the ways
 whose back-pointers show an L1 copy (a pointer or tag way with bad parity
 reads as not present) and takes the lowest one not yet sent, if the
-back-invalidate queue has a free slot for each bank. The next cycle reads the
-same set again, and the bank back-invalidates that way's copies, with the
-line from the way's tag, the set and the bank, and each L1 at the synonym it
-holds. The controller steps to the next set once no bank has a way left, and
-takes the macros for the March after the last set. Each scrub
+back-invalidate queue has a free slot for each bank. The banks read the same
+set again in every cycle until the step. In the cycle after it takes a way, a
+bank back-invalidates that way's copies, with the line from the way's tag,
+the set and the bank, and each L1 at the synonym it holds; a way whose tag
+has bad parity sends nothing and gives its slot back. Each bank reports, from
+a register, a cycle after it has taken its last way of the set, and the
+controller steps to the next set once all four have reported. After the last
+set it takes the macros for the March. Each scrub
 back-invalidate takes its queue slot like a grant, so the queue never
 overflows. A copy that a fill or replay delivered in the drain, or one that
 was delivered before the start, is back-invalidated by the scrub, whenever
@@ -214,7 +218,7 @@ The bench run ``+test=mbist`` made this sequence on an idle block:
    read   0x008  0x0000_0003   ready, busy (repeated while the run lasts)
    read   0x008  0x0000_000D   ready, done, pass
    read   0x024  0x0000_0000   no macro failed
-   read   0x028  0x0000_0C04   3,076 cycles
+   read   0x028  0x0000_0D04   3,332 cycles
 
 The results stay until the next start or core reset.
 
@@ -260,7 +264,7 @@ macro model: bit 77 of word 0x5A stuck at 0 in ``u_bank1_tag_b`` must give
 without pass and ``BIST_CYCLES`` as for a passing run on an idle block plus
 one cycle for each further L1 copy in one set of one bank, which the
 reference model counts (the first of the two runs starts with two copies in
-one set of bank 2, and takes 3,077 cycles).
+one set of bank 2, and takes 3,333 cycles).
 
 A gate-level simulation of MBIST needs the project's own macro models, which
 the sign-off configuration names. The kit's behavioural model ORs a write

@@ -360,9 +360,9 @@ A BIST controller near the north edge runs March C- on all 16 macros in
 parallel, with words of all zeros or all ones: up (w0), up (r0, w1), up (r1,
 w0), down (r0, w1), down (r1, w0), up (r0). The tag and back-pointer macros
 have the same depth, so one address sequence serves both. The run takes
-10 × 256 = 2,560 operations, the scrub before it two cycles for each of the
+10 × 256 = 2,560 operations, the scrub before it three cycles for each of the
 256 sets, and with the synchronization of the start and the status read it
-comes to about 3,100 core cycles against the 6,000-cycle boot budget.
+comes to about 3,350 core cycles against the 6,000-cycle boot budget.
 
 Software starts the run by writing ``BIST_CTRL``. The start reaches the core
 domain as a pulse, so a later ``hresetn`` cannot cut the run short. The start

@@ -1962,7 +1962,7 @@ module synonym_resolver_tb;
   // L1-D alone, with a read of L1-I merged on it, and with a read for ownership of L1-I parked
   // behind it. After each run the L1 that holds the line reads it at another synonym. The
   // reference model owes one back-invalidate for each line an L1 holds at the run, so a copy left
-  // untracked fails the run as a back-invalidate never sent.
+  // untracked fails the run as a back-invalidate never sent. Each case starts after a core reset.
   task automatic run_bist_window();
     string names [3] = '{"alone", "with a merged read", "with a parked read for ownership"};
     for (int scenario = 0; scenario < 3; scenario++) begin
@@ -1972,6 +1972,15 @@ module synonym_resolver_tb;
         logic holder = scenario == 2;
         longint phase_edge = -1;
         longint fill_edge = -1;
+
+        // Each case starts from a core reset, so that the L1s hold no line at the start, as the
+        // interface asked of software before the scrub, and only the fill in the window can leave
+        // a copy behind.
+        start_core_reset();
+        wait_cycles(10);
+        end_core_reset();
+        wait_ready({where, ": core reset"});
+        wait_cycles(60);
 
         auto_fill = 0;
         watch_line = line_x;
@@ -2623,9 +2632,10 @@ module synonym_resolver_tb;
       end
       if (core_rst_n && sweep_over && (model.outstanding() != 0 || request_queue.size() != 0) &&
           cycle - last_progress > 5000) begin
-        $display("BENCH FAIL: no progress since cycle %0d in %s (%0d requests, %0d probes, %0d class 1 in flight)",
+        $display("BENCH FAIL: no progress since cycle %0d in %s (%0d requests, %0d probes, %0d class 1 in flight, %0d back-invalidates owed%s)",
                  last_progress, test_name, model.pending_requests.size(), model.pending_probes.size(),
-                 model.pending_class1.size());
+                 model.pending_class1.size(), model.binv_owed_list.size(),
+                 model.binv_owed_list.size() ? {", first ", model.show_binv(model.binv_owed_list[0])} : "");
         $error("stalled");
         $finish;
       end
@@ -2646,7 +2656,7 @@ module synonym_resolver_tb;
     model.keep_going = $test$plusargs("keep_going");
     cycle = 0;
     errors_local = 0;
-    // test=mbist runs eleven BIST runs of about 3,100 cycles each
+    // test=mbist runs about twenty BIST runs of up to 3,400 cycles each
     cycle_limit = test_name == "mbist" ? 120000 : 60000;
     last_progress = 0;
 
