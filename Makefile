@@ -58,7 +58,7 @@ $(eval $(call key_rule,cts,$(ROUTE_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl $
 $(eval $(call key_rule,shift_hold,$(ROUTE_SCRIPTS) flow/shift_hold.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
 $(eval $(call key_rule,global_route,$(ROUTE_SCRIPTS) flow/global_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
 $(eval $(call key_rule,detail_route,$(ROUTE_SCRIPTS) flow/detail_route.tcl flow/eco_edits.tcl flow/eco_setup.tcl flow/eco_shift.tcl flow/extract.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
-$(eval $(call key_rule,eco,$(ROUTE_SCRIPTS) flow/eco.tcl flow/eco_setup.tcl flow/eco_shift.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
+$(eval $(call key_rule,eco,$(ROUTE_SCRIPTS) flow/eco.tcl flow/eco_setup.tcl flow/eco_shift.tcl flow/eco_slew.tcl $(SDC_FILES),$(ROUTE_SETTINGS)))
 $(eval $(call key_rule,eco_ties,flow/common.tcl flow/eco_ties.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call key_rule,final,flow/common.tcl flow/final.tcl flow/stream.sh,$(ROUTE_SETTINGS)))
 

@@ -41,6 +41,15 @@ if {$swapped} { report_corners "eco after the last setup swaps" }
 set hold_swapped [eco_hold_swaps 8.0 6.0]
 puts "eco: $hold_swapped cells swapped for hold on the extraction"
 if {$hold_swapped} { report_corners "eco after the hold swaps" }
+
+# Slew after the reroute
+# The ECO's edits upsize only buffers, and in the layout run of 8954192 the sign-off read 0.338 ns
+# of slew at SS against 0.32 ns on six compare gate pins behind an INVx1 and a collar's bypass flop.
+# Their drivers take a faster threshold twin, which keeps every wire, while hold keeps 8 ps at FF.
+source [file join [file dirname [info script]] eco_slew.tcl]
+set slew_swapped [eco_slew_swaps 8.0]
+puts "eco: $slew_swapped cells swapped for slew on the extraction"
+if {$slew_swapped} { report_corners "eco after the slew swaps" }
 report_design_area
 foreach scene {slow fast} {
   report_clock_skew -setup -scenes $scene
