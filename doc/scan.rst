@@ -28,10 +28,12 @@ other inverting cell.
 Chains
 ------
 
-The table gives the chains of the routed block that the flow builds from
-commit ``fae49f7`` (run record *First routed block and full sign-off run*). The instance order of every chain, from ``scan_in`` to
-``scan_out``, is in the file ``doc/scan_chains.txt``, which the flow writes
-(``build/flow/reports/scan_chains.txt``) and which is copied here unchanged.
+The table gives the chains of the routed block of the layout run of commit
+``8954192`` (run record *Layout run of the RTL of 8954192*); it is generated
+by ``scripts/scan_table.py`` from ``doc/scan_chains.txt``. The instance order
+of every chain, from ``scan_in`` to ``scan_out``, is in that file, which the
+flow writes (``build/flow/reports/scan_chains.txt``) and which is copied
+there unchanged below its first line.
 
 .. list-table::
    :header-rows: 1
@@ -43,53 +45,53 @@ commit ``fae49f7`` (run record *First routed block and full sign-off run*). The 
      - first flop
      - last flop
    * - ``scan_in[0]``, ``scan_out[0]``
-     - 1,511
+     - 1,516
      - 0
      - 0
-     - ``u_bank3_tag_a.u_collar.bypass_word[57]$_DFF_P_``
-     - ``u_bank1_tag_a.u_collar.bypass_word[21]$_DFF_P_``
+     - ``u_bank3_tag_a.u_collar.bypass_word[72]$_DFF_P_``
+     - ``u_core.g_bank[1].u_bank.u_write_queue.bp[55]$_DFF_P_``
    * - ``scan_in[1]``, ``scan_out[1]``
-     - 1,511
+     - 1,516
      - 0
      - 0
-     - ``u_bank3_tag_b.u_collar.bypass_word[50]$_DFF_P_``
-     - ``u_bank3_tag_a.u_collar.bypass_word[47]$_DFF_P_``
+     - ``u_bank3_tag_b.u_collar.bypass_word[1]$_DFF_P_``
+     - ``u_bank1_tag_b.u_collar.expect_reg$_DFF_P_``
    * - ``scan_in[2]``, ``scan_out[2]``
-     - 1,511
+     - 1,516
      - 0
      - 0
-     - ``u_core.g_bank[3].u_bank.u_write_queue.g_slot[4].slot_tag[12]$_DFF_P_``
-     - ``u_core.g_bank[1].u_bank.u_write_queue.g_slot[4].slot_tag[1]$_DFF_P_``
+     - ``u_core.g_bank[3].u_bank.u_write_queue.g_slot[4].slot_tag[70]$_DFF_P_``
+     - ``u_core.g_bank[1].u_bank.dc_tag[116]$_DFF_P_``
    * - ``scan_in[3]``, ``scan_out[3]``
-     - 1,511
-     - 0
-     - 0
-     - ``u_core.g_bank[3].u_bank.u_write_queue.g_slot[4].slot_tag[53]$_DFF_P_``
-     - ``u_core.g_bank[1].u_bank.u_write_queue.g_slot[5].slot_tag[45]$_DFF_P_``
-   * - ``scan_in[4]``, ``scan_out[4]``
-     - 1,511
-     - 106
+     - 1,516
+     - 104
      - 1
-     - ``u_ahb.read_data[4]$_DFFE_PP_``
-     - ``u_core.g_bank[2].u_bank.u_write_queue.g_slot[2].slot_tag[35]$_DFF_P_``
+     - ``u_ahb.access_index[0]$_DFFE_PP_``
+     - ``u_mbist.cycles[7]$_SDFFE_PP0P_``
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - 1,516
+     - 0
+     - 0
+     - ``u_core.g_bank[2].u_bank.u_write_queue.g_slot[5].slot_tag[16]$_DFF_P_``
+     - ``u_core.g_bank[2].u_bank.dc_tag[135]$_DFF_P_``
    * - ``scan_in[5]``, ``scan_out[5]``
-     - 1,511
+     - 1,517
      - 0
      - 0
-     - ``u_core.g_bank[2].u_bank.u_write_queue.g_slot[0].slot_tag[55]$_DFF_P_``
-     - ``u_core.g_bank[2].u_bank.u_write_queue.g_slot[4].slot_tag[49]$_DFF_P_``
+     - ``u_core.g_bank[2].u_bank.u_write_queue.g_slot[5].slot_tag[40]$_DFF_P_``
+     - ``u_core.g_bank[2].u_bank.u_write_queue.g_slot[4].slot_tag[101]$_DFF_P_``
    * - ``scan_in[6]``, ``scan_out[6]``
-     - 1,511
+     - 1,517
      - 0
      - 0
-     - ``u_bank2_tag_b.u_collar.bypass_word[49]$_DFF_P_``
-     - ``u_core.g_bank[2].u_bank.u_write_queue.g_slot[0].slot_tag[121]$_DFF_P_``
+     - ``u_bank2_tag_b.u_collar.bypass_word[35]$_DFF_P_``
+     - ``u_core.u_tracker.g_entry[3].entry_line[34]$_DFF_P_``
    * - ``scan_in[7]``, ``scan_out[7]``
-     - 1,512
+     - 1,517
      - 0
      - 0
-     - ``u_bank2_tag_a.u_collar.bypass_word[2]$_DFF_P_``
-     - ``u_core.g_bank[2].u_bank.u_write_queue.g_slot[0].slot_written[2]$_DFF_P_``
+     - ``u_bank2_tag_a.u_collar.bypass_word[42]$_DFF_P_``
+     - ``u_bank0_tag_a.u_collar.bypass_word[23]$_DFF_P_``
 
 Stitching
 ---------
@@ -185,9 +187,9 @@ Each chain is a block that opens with a ``chain`` record, lists its cells from
 ``inverted`` on a cell is 1 when the bit that the cell drives on (``QN`` of a
 flop, ``Q`` of the latch) is the complement of the bit that entered at
 ``scan_in``. Since every flop inverts, the column alternates along a chain,
-and the latch repeats the value of the flop before it. For example, chain 7
-has 1,512 flops, so its ``scan_out`` returns each bit true, while the other
-chains, of 1,511 flops, return it inverted.
+and the latch repeats the value of the flop before it. For example, chains 0
+to 4 have 1,516 flops, so their ``scan_out`` returns each bit true, while
+chains 5 to 7, of 1,517 flops, return it inverted.
 
 Checks
 ------
