@@ -267,10 +267,9 @@ These were found after the reviews, while the block was taken to layout.
        (10 ps for the shift plan; 11 and 13 ps since LF-12), which leaves room for the chip's flat
        timing. Setup misses under 6 ps at SS take LVT and then SLVT cells.
      - closure run: clock arrival table, worst paths per mode and corner
-     - layout run of the RTL of ``98a43e8``: the chain and the last repair
-       set on its own extraction, setup +6.1 ps at SS, hold +8.7 ps at FF in
-       mbist and -0.02 ps in func and shift on one endpoint (LF-12, LF-14);
-       open
+     - layout run of commit ``8954192``, signed off at ``85c5361``: setup
+       +6.0 ps at SS, hold +8.2 ps at FF in func and mbist and +6.4 ps in
+       shift; met
    * - LF-6
      - The ``hclk`` delay buffers and their nets had the same names, and the
        extraction's SPEF then named nodes that the timing session could not
@@ -342,9 +341,8 @@ These were found after the reviews, while the block was taken to layout.
      - The ECO aims at 11 ps (13 ps in the shift plan), so that 8 ps stands
        after its reroute.
      - closure run, hold at FF in every mode
-     - missed in the layout run of the RTL of ``98a43e8``: +8.7 ps at FF in
-       mbist, -0.02 ps in func and shift on one endpoint that the ECO kept
-       without a buffer (LF-14)
+     - layout run of commit ``8954192``: +8.2 ps at FF in func and mbist,
+       +6.4 ps in shift, so the 8 ps is kept in the functional modes only
    * - LF-13
      - The ECO's router can stop with ``DRT-1231`` (a pin without access
        point) on a pin that no edit touched. On the rerun's routed database,
@@ -377,10 +375,9 @@ These were found after the reviews, while the block was taken to layout.
        of setup.
      - the read-back stage by hand on the closure run's ECO database, then
        the next closure run
-     - setup passes in the layout run of the RTL of ``98a43e8`` (the
-       read-back swaps took -3.4 to +6.1 ps at SS, sign-off +6.1 ps); the
-       rule left one endpoint at 4.2 ps of hold without a buffer, which the
-       reroutes took to -0.02 ps at FF: open
+     - passes in the layout run of commit ``8954192`` (sign-off at
+       ``85c5361``): the read-back's setup swaps took -14.6 to +6.0 ps at
+       SS, its hold swaps 4.7 to 8.7 ps at FF on its extraction
    * - LF-15
      - A miss outstanding at a BIST start finishes in the drain: the fill
        installs the line and sets the requester's back-pointer, and so do a
@@ -394,7 +391,8 @@ These were found after the reviews, while the block was taken to layout.
      - ``+test=mbist``: the drain sequence (a miss, the start, the fill in
        the drain, the run and a miss under another synonym), and fills and a
        parked replay in the drain
-     - passes in the bench
+     - passes in the bench and in the sign-off at ``85c5361`` (bench,
+       gate-level simulation, equivalence)
    * - LF-16
      - The AHB-Lite slave left reset two ``hclk`` edges after ``hresetn``
        rose, behind its synchronizer, and completed a transfer in the first
@@ -433,7 +431,8 @@ These were found after the reviews, while the block was taken to layout.
      - The floorplan stage gives each tie load its own tie cell
        (``repair_tie_fanout``), which placement puts beside it.
      - sign-off electrical
-     - pending the layout run of commit ``3a2e6f5``
+     - passes in the layout run of commit ``8954192`` (electrical 19 of 19
+       at ``85c5361``, after the read-back's slew swaps)
    * - LF-19
      - The start reaches the core domain several core cycles after the
        ``BIST_CTRL`` write's address phase, and a fill or replay looked up
@@ -448,4 +447,4 @@ These were found after the reviews, while the block was taken to layout.
        phase, alone, with a merged read and with a parked read for
        ownership, each followed by a read at another synonym after the run;
        it fails on the RTL of ``b494622``
-     - passes in the bench
+     - passes in the bench and in the sign-off at ``85c5361``

@@ -135,9 +135,9 @@ registers, so the chip clock tree balances that point against the registers
 of the L1s and the mesh stop. The hand-off Liberty carries the insertion
 delay of its own arcs. The mean register arrivals below come from the
 sign-off of the layout run of the RTL of commit ``98a43e8`` at commit
-``d372cea`` (run record *Layout run of the RTL of 98a43e8*), which failed
-hold at FF by 0.02 ps on one endpoint; the release database has not been
-built. The second release run's figures, of older RTL, are given for
+``d372cea`` (run record *Layout run of the RTL of 98a43e8*), of the RTL
+before the BIST scrub; the means of the layout run of ``8954192`` have not
+been read, and the release database has not been built. The second release run's figures, of older RTL, are given for
 comparison.
 
 .. list-table:: Mean register clock arrival (ps)
@@ -241,9 +241,9 @@ pins to the cells and macros (plan, section *Power grid*), which leaves 2%
 for the chip grid down to the pins. The workload draws 93.7 mW at 850 MHz at
 the typical corner (sign-off of the second release run). With the pins fed
 along their length, the plan estimates the block's static drop at 0.80% at
-most. The sign-off of the layout run of the RTL of ``98a43e8`` (at commit
-``d372cea``) measured 0.65% on ``VDD`` and 0.62% on ``VSS`` (4.52 mV at
-worst) with the M8 straps as the pins, at 94.15 mW. The macros' power is taken as 3 mW for each tag macro and
+most. The sign-off of the layout run of commit ``8954192`` (at commit
+``85c5361``) measured 0.72% on ``VDD`` and 0.68% on ``VSS`` (5.07 mV at
+worst) with the M8 straps as the pins, at 94.03 mW. The macros' power is taken as 3 mW for each tag macro and
 1 mW for each back-pointer macro, since their views give none, so the power
 and drop are estimates.
 

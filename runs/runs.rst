@@ -305,6 +305,17 @@ its utilization of the core.
      - 11,996 um2, 58.2%
      - `signoff_closure3.rst`_
 
+   * - layout of the RTL of 8954192: make signoff SIGNOFF_RECORD=1 at 8954192 (stopped in its sign-off), then at 85c5361 (read-back stage again, final, views, sign-off)
+     - 70,405 cells
+     - GDS, full sign-off run beside the lock: SIGNOFF FAIL on clocks (one register clock pin at 151.1 ps, TT), goal open
+     - +6.0 / +6.0 / +4,808 (sign-off, SS)
+     - 0.0 (sign-off, SS)
+     - +26.2 SS, +8.2 FF in func and mbist, +6.4 FF in shift (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 12,115 um2, 58.6%
+     - `signoff_closure4.rst`_
+
 .. _synth_tracker_entries.rst: synth_tracker_entries.rst
 .. _select_buffer.rst: select_buffer.rst
 .. _constraints_bringup.rst: constraints_bringup.rst
@@ -323,3 +334,4 @@ its utilization of the core.
 .. _signoff_closure.rst: signoff_closure.rst
 .. _signoff_closure2.rst: signoff_closure2.rst
 .. _signoff_closure3.rst: signoff_closure3.rst
+.. _signoff_closure4.rst: signoff_closure4.rst

@@ -11,42 +11,41 @@ is built flat in ASAP7 for 850 MHz.
 
 ![Routed block](doc/route_small.png)
 
-The picture is the routed block of the layout run of the RTL of commit
-`98a43e8`, after its tie ECO at `d372cea` (larger picture in `runs/route.png`): the four bank groups in the corners,
+The picture is the routed block of the layout run of commit `8954192`
+(larger picture in `runs/route.png`): the four bank groups in the corners,
 each with its stacked back-pointer pair at the die edge and its two tag
 macros inside, and the lookup logic in the middle band and centre columns.
 
 ## Status
 
 The block is **not signed off at this commit**, and release 1.0 has not
-been made. Figures of this section and of the targets table come from
-commit `d372cea` unless a row says otherwise.
+been made. The RTL with the BIST scrub (design review LF-15, LF-19) was laid
+out in a fresh clone beside the locked limits with an empty `build/` and
+`HOME` (run record *Layout run of the RTL of 8954192*,
+`runs/signoff_closure4.rst`). One `make signoff SIGNOFF_RECORD=1` at commit
+`8954192` took the flow to GDS; its sign-off failed electrical on six
+compare gate pins (0.338 ns of slew against 0.32) and was stopped. Commit
+`85c5361` adds threshold swaps for slew to the ECO's read-back stage, and
+`make signoff SIGNOFF_RECORD=1` at `85c5361` in the same build ran that stage
+again (no earlier stage's input changed), the final stage, the views and the
+sign-off:
 
-Commit `98a43e8` changed the RTL for two faults (design review LF-15 and
-LF-16, see *RTL freeze*). Its layout ran in a fresh clone beside the locked
-limits with an empty `build/` and `HOME` (run record *Layout run of the RTL
-of 98a43e8*, `runs/signoff_closure3.rst`): `make final` at `98a43e8` took the
-flow to GDS in 2 hours 53 minutes, `make signoff` at `15b3ae6` (no flow input
-changed, so no stage ran again) failed electrical on one tie net with 0.393
-ns of slew, and `make signoff SIGNOFF_RECORD=1` at `d372cea` ran the new tie
-ECO stage (LF-18), the final stage, the views and the sign-off:
-
-`SIGNOFF FAIL synonym_resolver (not signed off): 26 passed; failed: slack;
+`SIGNOFF FAIL synonym_resolver (not signed off): 26 passed; failed: clocks;
 open: goals`
 
-- Hold at FF misses by 0.02 ps on one endpoint in func and shift: the write
-  queue's drain address into bank 3's L1-I back-pointer macro, which the
-  timing ECO left without a hold buffer for its setup slack (LF-14) and whose
-  last 1.1 ps the tie ECO's full reroute took (pending rows).
+- One register clock pin reads 151.1 ps of slew at TT against 60 ps (bank
+  2's write queue, behind its slot 0 clock gate; pending rows).
 - The request rate misses its goal: 0.9981 lookups a cycle against at least
   1.0 (LF-17, pending row).
 
-Every other check passed, among them setup in every mode (+6.1 ps at SS),
-electrical, clocks, IR, power, DRC, LVS, routing, equivalence, the RTL
-check, gate-level simulation, crossings, bench, coverage and mutants; the
-own checks, the scan shift simulation and the reset check passed in the same
-invocation. The flow is not one invocation at one commit: the stages up to
-the timing ECO's read-back are those of `make final` at `98a43e8`.
+Every other check passed, among them setup (+6.0 ps at SS) and hold (+8.2 ps
+at FF in func and mbist, +6.4 ps in shift) in every mode, electrical, IR,
+power, DRC, LVS, routing, equivalence, the RTL check, gate-level simulation,
+crossings, bench, coverage and mutants, and the hand-off read-back
+(`HANDOFF CHECK PASS`). The flow is not one invocation at one commit: the
+stages up to the ECO's detailed route come from the invocation at
+`8954192`, and the read-back stage ran a second time, at `85c5361`, on its
+own output of the first.
 
 The last signed-off database is the one of the second release run (one
 `make signoff` at commit `effd0c7`, signed off at commit `1a65dce`), of older
@@ -54,19 +53,37 @@ RTL, whose supply pins are the M6 straps that the chip cannot reach (LF-4).
 Figures that rest on the SRAMs' typical-only timing view or on their stated
 power are estimates.
 
+Figures of this section and of the targets table come from that run unless a
+row says otherwise. After `85c5361` the commits change only documents,
+run records and the pending list; between `8954192` and `85c5361` the
+testbench's BIST window cases start from a core reset and its stall message
+names the back-invalidates owed, and the bench passed in that sign-off.
+
 ## RTL freeze
 
 The RTL is frozen at commit `fae49f7`. Later RTL changes need a reason from a
-report, a review or a failing test, and are listed here with it. Commit `98a43e8`
-changed it for two faults, each with a bench test that fails on the RTL
-before the change: a fill or replay looked up in the BIST drain records no
-back-pointer and back-invalidates the L1 copies it delivers (LF-15,
-`test=mbist`), and the hclk logic takes `hresetn` as its synchronous reset,
-so the AHB-Lite slave takes a transfer in the first cycle after the release
-(LF-16, `test=ahb_reset`). The last
-changes before the freeze, each with its reason, are in the run record
-*Scan chains and clock gate enables* and in the design review's *Faults found
-later* (LF-1 to LF-3).
+report, a review or a failing test, and are listed here with it:
+
+- `98a43e8`: the hclk logic takes `hresetn` as its synchronous reset, so the
+  AHB-Lite slave takes a transfer in the first cycle after the release
+  (LF-16, `test=ahb_reset`).
+- `f7f7b64` and `8954192`: before the BIST March the banks scrub their
+  back-pointers, reading every set and back-invalidating each L1 copy that
+  they show, so that no copy outlives the run untracked, whatever misses,
+  merged reads and parked requests are outstanding at the start and whenever
+  their fills arrive (LF-15, LF-19). The hold marking of fills and replays of
+  `98a43e8` is taken out, since the scrub covers every copy. `8954192`
+  reports each bank's set done from a register, since the first layout
+  attempt read -177 ps of setup at the clock tree on the unregistered
+  reduction. The bench run `test=mbist` fills a line in the cycles between
+  the start write's address phase and the hold, alone, with a merged read and
+  with a parked read for ownership; its first case fails on the RTL of
+  `b494622` (the back-invalidate owed for the copy never comes). The later
+  cases were not run on that RTL, since the run stops at the first failure.
+
+The last changes before the freeze, each with its reason, are in the run
+record *Scan chains and clock gate enables* and in the design review's
+*Faults found later* (LF-1 to LF-3).
 
 ## Targets
 
@@ -76,24 +93,24 @@ later* (LF-1 to LF-3).
 | mixed lookups a cycle, requests and probes saturated | at least 1.5 | 1.712 (miss share 0.064, victim share 0.193, fill latency 25) | bench `test=workload` |
 | request latency, west pins to east pins | at most 5 cycles | 4 (5 when the hit sends a back-invalidate) | bench `test=latency` |
 | snoop latency, east pins to west pins | at most 5 cycles | 4 | bench `test=latency` |
-| March C- on 16 macros through AHB-Lite | at most 6,000 cycles | 2,593 | bench `test=mbist` |
-| core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | +6.1 ps in func and mbist | sign-off slack |
+| March C- on 16 macros through AHB-Lite | at most 6,000 cycles | 3,352 (`BIST_CYCLES` 3,332, scrub included) | bench `test=mbist` |
+| core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | +6.0 ps in func and mbist | sign-off slack |
 | fabric clock 400 MHz | slack at least 0 | met in func and mbist | sign-off slack |
-| scan shift 100 MHz, setup | slack at least 0 | +4,769 ps at SS | sign-off slack |
-| hold at SS and FF, func and mbist | slack at least 0 | +15.3 ps SS, +14.8 ps TT; FF **-0.02 ps** in func (1 endpoint; pending), +8.7 ps in mbist | sign-off slack |
-| hold in shift | slack at least 0 | +15.3 ps SS, +14.7 ps TT, **-0.02 ps** FF (same endpoint; pending) | sign-off slack |
-| starting utilization | 53% | 53.0%; 58.2% routed | floorplan check, sign-off utilisation |
-| outline | 1.5 times as tall as wide, die area 45,500 to 46,400 um2 | 1.4998, 175.3 x 263.0 um, 46,110 um2 | sign-off goals and figures |
+| scan shift 100 MHz, setup | slack at least 0 | +4,808 ps at SS | sign-off slack |
+| hold at SS and FF, func and mbist | slack at least 0 | +26.2 ps SS, +17.5 ps TT, +8.2 ps FF | sign-off slack |
+| hold in shift | slack at least 0 | +11.0 ps SS, +5.0 ps TT, +6.4 ps FF | sign-off slack |
+| starting utilization | 53% | 53.0%; 58.6% routed | floorplan check, sign-off utilisation |
+| outline | 1.5 times as tall as wide, die area 45,500 to 46,400 um2 | 1.5002, 175.1 x 262.7 um, 46,006 um2 | sign-off goals and figures |
 | pin edges: L1 west, mesh stop east, AHB-Lite, clocks, test north | as stated | met | floorplan check |
-| SLVT share | at most 25% of cells | 6 of 80,206 | `make check-slvt` |
-| size | about 48,000 cells (ceiling 96,000) | 71,284 cells in the synthesized netlist | sign-off size |
-| static IR drop per rail | at most 3% | 0.65% VDD, 0.62% VSS (4.52 mV) at 94.2 mW, fed along the M8 supply pins | sign-off ir |
+| SLVT share | at most 25% of cells | 15 of 81,633 | `make check-slvt` |
+| size | about 48,000 cells, bar 72,000 (1.5 times) | 70,405 cells in the synthesized netlist | sign-off size |
+| static IR drop per rail | at most 3% | 0.72% VDD, 0.68% VSS (5.07 mV) at 94.0 mW, fed along the M8 supply pins | sign-off ir |
 | signal layers | M1 to M7 | M2 to M7, no router marker, DRC and LVS clean | sign-off routing, drc, lvs |
-| full scan, eight chains within 10% | as stated | 8 chains of 1,511 and 1,512 flops, one lockup latch; shift simulation passes | `make check-scan`, `make scan-shift` |
+| full scan, eight chains within 10% | as stated | 8 chains of 1,516 and 1,517 flops, one lockup latch; shift simulation passes | `make check-scan`, `make scan-shift` |
 | clock gating on the tracker and queues | present | 83 ICGs, every tracker entry and queue | `make check-gates` |
-| clock tree budget of the plan | skew 117.6 ps, insertion 588 ps | `core_clk` 94.3 ps and 455.3 ps, `hclk` 3.7 ps and 429.9 ps at SS | `make check-tree` |
-| coverage of lines and branches | at least 90% | 99.77% and 99.70% (`355a866`) | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 16 of 20 (`355a866`) | sign-off mutants |
+| clock tree budget of the plan | skew 117.6 ps, insertion 588 ps | `core_clk` 94.3 ps and 455.3 ps, `hclk` 3.7 ps and 429.9 ps at SS (layout run of `98a43e8`; not read for this run's record) | `make check-tree` |
+| coverage of lines and branches | at least 90% | 99.77% and 99.70% | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 (two more proved equivalent) | sign-off mutants |
 
 The size is over the plan. Sixteen tracker entries is the smallest that the
 specification allows, and the bank pipelines with their word-wide write
@@ -112,30 +129,30 @@ queues and forwarding are larger than the plan estimated. The run record
   request queue while the first is in RD or DC, up to two cycles, and at one
   request a cycle the queue never wins them back. The miss stands in
   `signoff/pending` under the goal on `bench_request_lookups_per_cycle`.
-- Hold at FF: -0.02 ps in func and shift on one endpoint, the drain address
-  of bank 3's write queue into its L1-I back-pointer macro (`addr_in[7]`).
-  The timing ECO kept it without a hold buffer at 4.2 ps on its estimate,
-  since it had 34 ps of setup slack and a buffer needs 45 (LF-14); the
-  ECO's reroute left +1.1 ps and the tie ECO's full reroute the rest. A
-  threshold swap on that path, which keeps every wire, would take it back;
-  it has not been written or run. Hold at FF in mbist is +8.7 ps, and no
-  mode keeps the 8 ps that the plan leaves for the chip's flat timing
-  (LF-12).
-- The timing ECO put in 1,441 hold buffers in this run against 491 in the
-  closure run at `6ed0695` (hold at FF -12.4 ps after detailed route against
-  -1.9 ps); why so many more endpoints fell under the margin was not
-  examined.
+- One register clock pin over its slew limit: 151.1 ps at TT against 60 ps
+  on `u_core.g_bank[2].u_bank.u_write_queue.bp[43]$_DFF_P_/CLK`, in every
+  mode (pending rows). It hangs on the BUFx24 behind bank 2's write queue
+  slot 0 clock gate, which the timing ECO's slew step found over 60 ps at SS
+  and could not upsize further. The cause in the layout (sink placement or
+  the gate's tree) was not examined, and no clock ECO has been written for
+  it.
+- The timing ECO put in 1,091 hold buffers in this run (1,441 in the layout
+  of `98a43e8`, 491 in the closure run at `6ed0695`). Of the 993 endpoints
+  under 11 ps at FF after detailed route, 669 are SRAM input pins, 592 of
+  them write data, whose 50 ps library hold the write queue paths must
+  cover; the comparison with the closure run at `6ed0695` was not made.
+  Hold at FF keeps the plan's 8 ps in func and mbist (+8.2 ps) but not in
+  shift (+6.4 ps).
 - Release 1.0 (`signoff run --release`, hand-off views from that database,
   integration notes from its figures, tag `v1.0`) needs nothing open, so it
-  waits for the two items above. The hand-off views of the d372cea database
-  were written and read back (`HANDOFF CHECK PASS`).
+  waits for the request rate above.
 - The retry of the ECO's router after a stop on a pin without access point
   (`DRT-1231`, LF-13) has not been called on a real stop: every ECO route
   since has routed without it. Each detailed route of the block takes 30 to
   38 GB, so on this machine's 47 GB only one runs at a time.
 - The landing check takes 18 to 23 minutes in rehearsal from a fresh clone
-  (run record *Landing check time*; 1,156 s at commit `15b3ae6` beside the
-  closure run's global route), 11 of them in global placement, whose time
+  (run record *Landing check time*; 1,385 s at commit `89039cf` beside the
+  layout run's placement), 11 of them in global placement, whose time
   varies most with the load of the machine.
 - The hand-off SPEF of both corners is the one typical extraction that the
   kit's rules allow, and the hand-off Liberty models the functional mode
@@ -145,50 +162,42 @@ queues and forwarding are larger than the plan estimated. The run record
   not known here, so the block's figure is a lower bound and the chip's grid
   down to the pins takes the rest of the 3%.
 - The ECO's detailed route takes every net up again, even in the session
-  that routed the block (35 minutes for 2,727 nets in the timing ECO and 34
-  minutes for the tie ECO's 7 nets in this run). The worst register clock
-  pin is 41.0 ps at TT in the sign-off, within the 60 ps limit that the
-  sign-off judges at TT; clock slew at SS was not read in this run.
-- Mutants pass their bars: 30 of 30, and 16 of 20 in control logic with two
-  proved equivalent, in `signoff run --only lock,design,bench,coverage,mutants`
-  of commit `355a866` (run record *Bench: BIST drain, AHB-Lite reset window
-  and request rate*), with the same survivors as at commit `2982843`. Four
-  survivors have no test that catches them, and none can have one at the
-  block's pins, as read from the RTL; the tool's equivalence proofs of them
-  ended without a verdict at their 20 s CPU limit, so they are not proved. The BIST controller's drain condition
-  in the logic of `bist_data` (96): `bist_data` is already 0 on every entry
-  to the March, since reset and the end of every March leave it 0. The
-  controller's `element` held outside the March (101): `element` is set to 0
-  on entry to the March, and nothing outside the March uses it. The collar bypass clock
-  gate's enable (105, 108): the bypass register is read only in
+  that routed the block (41 minutes for 2,131 nets in this run, at a peak
+  of 37.2 GB).
+- Mutants pass their bars: 30 of 30, and 17 of 20 in control logic with two
+  more proved equivalent, in the sign-off at `85c5361`. Three survivors have
+  no test that catches them, and none can have one at the block's pins, as
+  read from the RTL; the tool's equivalence proofs of them ended without a
+  verdict at their 20 s CPU limit, so they are not proved. The controller's
+  `element` held outside the March (100): `element` is set to 0 on entry to
+  the March, and nothing outside the March uses it. The collar bypass clock
+  gate's enable (104, 107): the bypass register is read only in
   `test_mode`, which holds the gate open, so a wrong enable shows in power
   alone. The collars' BIST write-enable survivors of earlier runs are caught
   by the bench run `test=mbist`, which checks every macro's pins against the
   March C- table and plants a stuck bit in one tag and one back-pointer
-  macro, and the register crossing's quiet constant by `test=ahb_reset`,
-  which times the first core-domain read after `hresetn` against reads on
-  an idle crossing.
+  macro, and the register crossing's quiet constant by `test=ahb_reset`.
 - A request stream that sends six requests in a row to one bank fills its
   write queue to the drain threshold and can hold `l1_req_ready` low for a
   cycle as well, a second cause of lost request cycles besides the
   same-line hold above.
-- BIST may be started only while the L1s hold no line and wait for no
-  result, and the L1s send no request until the start write completes
-  (interface, BIST): a hit looked up before the hold rises records a
-  back-pointer that the March clears while the L1 receives the line. The
-  block does not check this.
 - After a tag parity miss and the refill, the L1 that held the line under
   its old synonym is no longer tracked, so a later access from it at another
   synonym can leave two synonym copies in one L1. This follows from the
   interface's rule that a way with bad parity is taken as invalid, and the
   specification says nothing more. The RTL counts at most one tag and one
   back-pointer parity error a lookup, and with the check clear it counts
-  none and still rewrites a bad tag word on a request hit.
-- The specification's planned size of 48,000 cells is exceeded (69,971 by
-  the sign-off's count). The locked limits give `cells = 96000`, which the
-  sign-off reads as the planned size and allows 1.5 times of, so its size
-  check bars 144,000 cells, where the specification plans about 48,000 and
-  its limits file calls 96,000 a ceiling.
+  none and still rewrites a bad tag word on a request hit. At the BIST scrub a way
+  whose tag has bad parity sends no back-invalidate, so an L1 copy under it
+  stays untracked after the run as well.
+
+- The specification's planned size of 48,000 cells is exceeded: 70,405 cells
+  by the sign-off's count, within its bar of 1.5 times the locked `cells =
+  48000`, 72,000 cells, by 1,595.
+- `flow/eco_ties.tcl` (`make eco_ties`), the tie ECO on a routed database,
+  is no longer in the chain, since the floorplan stage gives each tie load
+  its own cell (LF-18). It stays in the tree, outside the build and CI, and
+  runs on the layout of commit `d372cea`, whose `eco.odb` it takes.
 
 ## Layout
 
@@ -225,7 +234,8 @@ in global placement, whose time varies most with the load of the machine.
 (`make final`; after the clock tree, `make shift_hold` repairs hold on the
 shift constraints, and the detailed route stage ends with a scripted timing
 ECO on the routed database, `flow/eco_edits.tcl`, whose result `make eco`
-reads back and `make eco_ties` gives each tie load a tie cell of its own),
+reads back on its own extraction, with threshold swaps for setup and for
+hold that move no wire),
 the hand-off views (`make handoff`: GDS, abstract LEF, Liberty
 and SPEF at SS and FF, netlist, SDC of each mode and the scan description under
 `build/flow/handoff/`, then read back by `make handoff-check`), the full
@@ -233,11 +243,10 @@ and SPEF at SS and FF, netlist, SDC of each mode and the scan description under
 share, clock gates, clock tree skew and insertion delay, scan chains), the
 scan shift simulation of the final netlist (`make scan-shift`) and the
 four-state reset check. `make signoff SIGNOFF_RECORD=1` renews
-`runs/signoff.csv` from its run. In the layout run of the RTL of `98a43e8`
-the flow took 2 hours 53 minutes to GDS on 6 and 8 threads (59 minutes of
-it detailed routing and 35 the timing ECO's reroute, at a peak of 38 GB),
-the tie ECO 38 minutes more, the sign-off run 26 minutes on 8 jobs and the
-own checks, scan shift and reset check 7 more; it runs outside CI.
+`runs/signoff.csv` from its run. In the layout run of commit `8954192` the
+flow took about 3 hours 10 minutes to GDS on 6 and 8 threads (66 minutes of
+it detailed routing and 41 the timing ECO's reroute, at a peak of 37 GB)
+and the sign-off run about 25 minutes on 8 jobs; it runs outside CI.
 
 Each own check has been seen to fail on a planted fault: `make check-bad`
 (a database with 30% SLVT cells, a queue off its clock gate, twelve buffers in
