@@ -150,8 +150,12 @@ and had no larger size for. Its placement and the gate's tree were not
 examined in this run, and no clock ECO was written. The three clocks rows and
 the goal row stand in ``signoff/pending``.
 
-The own checks, the scan shift simulation and the reset check were running
-when this record was written; their results are not in it.
+Of the own checks, the cell, clock gate and scan checks met every target,
+and the clock tree check missed one: ``core_clk`` skew 126.8 ps at SS against
+118 ps (arrival 353.0 to 479.8 ps, earliest pin
+``u_core.g_bank[2].u_bank.u_write_queue.bp[257]$_DFF_P_/CLK``). The scan
+shift simulation and the reset check were still running when this record
+was written; their results are not in it.
 
 Not done in this run: a clean third invocation of ``make signoff`` at one
 commit (the read-back stage ran twice, the second time on its own output);

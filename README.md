@@ -108,7 +108,7 @@ record *Scan chains and clock gate enables* and in the design review's
 | signal layers | M1 to M7 | M2 to M7, no router marker, DRC and LVS clean | sign-off routing, drc, lvs |
 | full scan, eight chains within 10% | as stated | 8 chains of 1,516 and 1,517 flops, one lockup latch; shift simulation passes | `make check-scan`, `make scan-shift` |
 | clock gating on the tracker and queues | present | 83 ICGs, every tracker entry and queue | `make check-gates` |
-| clock tree budget of the plan | skew 117.6 ps, insertion 588 ps | `core_clk` 94.3 ps and 455.3 ps, `hclk` 3.7 ps and 429.9 ps at SS (layout run of `98a43e8`; not read for this run's record) | `make check-tree` |
+| clock tree budget of the plan | skew 117.6 ps, insertion 588 ps | **missed**: `core_clk` skew 126.8 ps at SS against 118 (arrival 353.0 to 479.8 ps, mean 421.1 ps; earliest pin in bank 2's write queue), `make check-tree` in the invocation at `85c5361` | `make check-tree` |
 | coverage of lines and branches | at least 90% | 99.77% and 99.70% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 (two more proved equivalent) | sign-off mutants |
 
@@ -129,6 +129,10 @@ queues and forwarding are larger than the plan estimated. The run record
   request queue while the first is in RD or DC, up to two cycles, and at one
   request a cycle the queue never wins them back. The miss stands in
   `signoff/pending` under the goal on `bench_request_lookups_per_cycle`.
+- The own clock tree check misses its skew budget: `core_clk` skew 126.8 ps
+  at SS against the plan's 118 ps, with the earliest register clock pin in
+  bank 2's write queue (`bp[257]`), near the clock pin over its slew limit
+  below; both were read only at the end of the run and not examined.
 - One register clock pin over its slew limit: 151.1 ps at TT against 60 ps
   on `u_core.g_bank[2].u_bank.u_write_queue.bp[43]$_DFF_P_/CLK`, in every
   mode (pending rows). It hangs on the BUFx24 behind bank 2's write queue
