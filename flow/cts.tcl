@@ -34,6 +34,91 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# Registers left on branch nets
+# Under a clock gate the builder can leave one register on a branch net between its buffers, one
+# buffer level above its peers. On the layout of 8954192 five such registers were the earliest
+# pins of core_clk (skew 126.8 ps at SS, against 118), and one of them, 40 um from its BUFx24
+# driver, had a clock slew of 151 ps at TT (against 60). Each register on a net that also drives
+# tree buffers moves to the leaf net below that net whose driver is nearest, so that it gets the
+# same number of buffers as its peers and a short leaf wire.
+proc tree_buffer_output {iterm} {
+  if {[$iterm isOutputSignal]} { return "" }
+  set inst [$iterm getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return "" }
+  return [$output getNet]
+}
+proc is_register_clock {iterm} {
+  if {[$iterm isOutputSignal]} { return 0 }
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] || [string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+    return 0
+  }
+  return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
+}
+proc center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc move_branch_registers {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set below {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set output [tree_buffer_output $iterm]
+      if {$output ne ""} {
+        lappend below $output
+      } elseif {[is_register_clock $iterm]} {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $below] || ![llength $registers]} continue
+    # Leaf nets of the subtree: nets below this one that drive registers and no tree buffer
+    set leaves {}
+    while {[llength $below]} {
+      set next [lindex $below 0]
+      set below [lrange $below 1 end]
+      set buffers 0
+      set sinks 0
+      foreach iterm [$next getITerms] {
+        set output [tree_buffer_output $iterm]
+        if {$output ne ""} {
+          lappend below $output
+          incr buffers
+        } elseif {[is_register_clock $iterm]} {
+          incr sinks
+        }
+      }
+      if {$sinks && !$buffers} { lappend leaves $next }
+    }
+    if {![llength $leaves]} { error "cts: no leaf net below [$net getName] for its registers" }
+    foreach iterm $registers {
+      lassign [center $iterm] x y
+      set best ""
+      set best_distance inf
+      foreach leaf $leaves {
+        lassign [center [$leaf getFirstOutput]] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+      puts [format "cts: %s moved from branch net %s to leaf net %s, %.1f um from its driver" \
+        [[$iterm getInst] getName] [$net getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    }
+  }
+  puts "cts: $moved registers moved from branch nets to leaf nets"
+}
+move_branch_registers
+
 # Leaf nets of core_clk
 # Walk down from the port through the tree's buffers only, so that no net behind a clock
 # gate is taken. A leaf net is one that reaches registers. The builder's dummy loads are
