@@ -708,6 +708,12 @@ clock-to-output. The macro clock pin is 25 fF, as much as about fifty flop
 clock pins, so each macro is driven by a clock buffer next to it. The ICGs of
 the tracker entries and queues sit inside the tree, near the flops they gate.
 
+Every register hangs on a leaf net, below as many tree buffers as its peers
+behind the same clock gate. The tree builder can leave a register on a branch
+net between the buffers of a gated tree, one level above its peers and on a
+long wire; the clock tree stage moves each such register to the leaf net below
+that branch whose driver is nearest to it, before the macros join the tree.
+
 ``hclk`` has a small tree in the north centre column, for the AHB-Lite slave
 and the hclk side of the crossings, behind a chain of LVT buffers at the
 ``hclk`` pin. In shift the tester drives both clock pins from one clock, so
