@@ -448,3 +448,19 @@ These were found after the reviews, while the block was taken to layout.
        ownership, each followed by a read at another synonym after the run;
        it fails on the RTL of ``b494622``
      - passes in the bench and in the sign-off at ``85c5361``
+   * - LF-20
+     - Under a clock gate the tree builder left a register on a branch net
+       between the gated tree's buffers, one buffer level above its peers.
+       In the layout run of ``8954192`` five write queue registers hung so:
+       four were the earliest ``core_clk`` pins (353 to 369 ps at SS, skew
+       126.8 ps against the plan's 118), and one, 40 um from its ``BUFx24``
+       driver, read 151.1 ps of clock slew at TT against 60, in every mode.
+     - serious
+     - The clock tree stage moves each register on a net that also drives
+       tree buffers to the leaf net below it whose driver is nearest
+       (Synonym resolver plan, Clock tree).
+     - sign-off clocks (slew), ``make check-tree``
+     - passes in the layout run of ``deec2c1``: the clock tree stage moved
+       the five registers, the sign-off read 45.3 ps of clock slew at TT
+       at worst (no pin over 60) and ``make check-tree`` 106.2 ps of skew
+       at SS

@@ -134,11 +134,9 @@ The port budgets count from the mean arrival of each clock at the block's
 registers, so the chip clock tree balances that point against the registers
 of the L1s and the mesh stop. The hand-off Liberty carries the insertion
 delay of its own arcs. The mean register arrivals below come from the
-sign-off of the layout run of the RTL of commit ``98a43e8`` at commit
-``d372cea`` (run record *Layout run of the RTL of 98a43e8*), of the RTL
-before the BIST scrub; the means of the layout run of ``8954192`` have not
-been read, and the release database has not been built. The second release run's figures, of older RTL, are given for
-comparison.
+sign-off of the layout run of commit ``deec2c1`` (run record *Layout run of
+deec2c1*); the release database has not been built. The second release
+run's figures, of older RTL, are given for comparison.
 
 .. list-table:: Mean register clock arrival (ps)
    :header-rows: 1
@@ -147,14 +145,14 @@ comparison.
      - SS
      - TT
      - FF
-   * - ``core_clk``, layout run of ``98a43e8``, sign-off
-     - 400.9
-     - 303.6
-     - 250.4
-   * - ``hclk``, layout run of ``98a43e8``, sign-off
-     - 420.5
-     - 307.2
-     - 241.3
+   * - ``core_clk``, layout run of ``deec2c1``, sign-off
+     - 410.6
+     - 309.6
+     - 254.4
+   * - ``hclk``, layout run of ``deec2c1``, sign-off
+     - 417.8
+     - 307.8
+     - 244.5
    * - ``core_clk``, second release run, sign-off
      - 386.4
      - 293.3

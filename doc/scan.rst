@@ -29,7 +29,7 @@ Chains
 ------
 
 The table gives the chains of the routed block of the layout run of commit
-``8954192`` (run record *Layout run of the RTL of 8954192*); it is generated
+``deec2c1`` (run record *Layout run of deec2c1*); it is generated
 by ``scripts/scan_table.py`` from ``doc/scan_chains.txt``. The instance order
 of every chain, from ``scan_in`` to ``scan_out``, is in that file, which the
 flow writes (``build/flow/reports/scan_chains.txt``) and which is copied
@@ -60,8 +60,8 @@ there unchanged below its first line.
      - 1,516
      - 0
      - 0
-     - ``u_core.g_bank[3].u_bank.u_write_queue.g_slot[4].slot_tag[70]$_DFF_P_``
-     - ``u_core.g_bank[1].u_bank.dc_tag[116]$_DFF_P_``
+     - ``u_bank3_tag_b.u_collar.bypass_word[64]$_DFF_P_``
+     - ``u_core.g_bank[3].u_bank.dc_way_select[3]$_DFF_P_``
    * - ``scan_in[3]``, ``scan_out[3]``
      - 1,516
      - 104

@@ -316,6 +316,17 @@ its utilization of the core.
      - 12,115 um2, 58.6%
      - `signoff_closure4.rst`_
 
+   * - layout of the RTL of 8954192 with registers moved to leaf nets: make signoff SIGNOFF_RECORD=1 at deec2c1
+     - 70,405 cells
+     - GDS, full sign-off run beside the lock: SIGNOFF FAIL on clocks only on three stale pending rows (clock slew 45.3 ps at worst), goal open
+     - +6.2 / +6.2 / +4,802 (sign-off, SS)
+     - 0.0 (sign-off, SS)
+     - +15.4 SS, +7.9 FF in func and mbist, +4.6 FF and +1.9 TT in shift (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 12,094 um2, 58.6%
+     - `signoff_closure5.rst`_
+
 .. _synth_tracker_entries.rst: synth_tracker_entries.rst
 .. _select_buffer.rst: select_buffer.rst
 .. _constraints_bringup.rst: constraints_bringup.rst
@@ -335,3 +346,4 @@ its utilization of the core.
 .. _signoff_closure2.rst: signoff_closure2.rst
 .. _signoff_closure3.rst: signoff_closure3.rst
 .. _signoff_closure4.rst: signoff_closure4.rst
+.. _signoff_closure5.rst: signoff_closure5.rst

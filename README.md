@@ -11,7 +11,7 @@ is built flat in ASAP7 for 850 MHz.
 
 ![Routed block](doc/route_small.png)
 
-The picture is the routed block of the layout run of commit `8954192`
+The picture is the routed block of the layout run of commit `deec2c1`
 (larger picture in `runs/route.png`): the four bank groups in the corners,
 each with its stacked back-pointer pair at the die edge and its two tag
 macros inside, and the lookup logic in the middle band and centre columns.
@@ -19,33 +19,35 @@ macros inside, and the lookup logic in the middle band and centre columns.
 ## Status
 
 The block is **not signed off at this commit**, and release 1.0 has not
-been made. The RTL with the BIST scrub (design review LF-15, LF-19) was laid
-out in a fresh clone beside the locked limits with an empty `build/` and
-`HOME` (run record *Layout run of the RTL of 8954192*,
-`runs/signoff_closure4.rst`). One `make signoff SIGNOFF_RECORD=1` at commit
-`8954192` took the flow to GDS; its sign-off failed electrical on six
-compare gate pins (0.338 ns of slew against 0.32) and was stopped. Commit
-`85c5361` adds threshold swaps for slew to the ECO's read-back stage, and
-`make signoff SIGNOFF_RECORD=1` at `85c5361` in the same build ran that stage
-again (no earlier stage's input changed), the final stage, the views and the
-sign-off:
+been made. The RTL of `8954192` (BIST scrub, design review LF-15, LF-19),
+with the clock tree stage's move of registers from branch nets to leaf nets
+(LF-20), was laid out by one `make signoff SIGNOFF_RECORD=1` at commit
+`deec2c1` in a fresh clone beside the locked limits with an empty `build/`
+and `HOME`; every flow stage, from synthesis to GDS and the hand-off views,
+ran in that one invocation (run record *Layout run of deec2c1*,
+`runs/signoff_closure5.rst`). Its sign-off:
 
 `SIGNOFF FAIL synonym_resolver (not signed off): 26 passed; failed: clocks;
 open: goals`
 
-- One register clock pin reads 151.1 ps of slew at TT against 60 ps (bank
-  2's write queue, behind its slot 0 clock gate; pending rows).
+- clocks failed only on the three clock slew rows of `signoff/pending`,
+  under which nothing failed any more: the worst register clock pin reads
+  45.3 ps at TT against 60. Commit `44cb16a` takes those rows out.
 - The request rate misses its goal: 0.9981 lookups a cycle against at least
-  1.0 (LF-17, pending row).
+  1.0 (LF-17, pending row), so SIGNOFF PASS cannot be reached without an RTL
+  change to the banks' same-line hold.
 
-Every other check passed, among them setup (+6.0 ps at SS) and hold (+8.2 ps
-at FF in func and mbist, +6.4 ps in shift) in every mode, electrical, IR,
-power, DRC, LVS, routing, equivalence, the RTL check, gate-level simulation,
-crossings, bench, coverage and mutants, and the hand-off read-back
-(`HANDOFF CHECK PASS`). The flow is not one invocation at one commit: the
-stages up to the ECO's detailed route come from the invocation at
-`8954192`, and the read-back stage ran a second time, at `85c5361`, on its
-own output of the first.
+Every other check passed, among them setup (+6.2 ps at SS) and hold (+7.9
+ps at FF in func and mbist, +1.9 ps at TT and +4.6 ps at FF in shift) in
+every mode, electrical, IR, power, DRC, LVS, routing, equivalence, the RTL
+check, gate-level simulation, crossings, bench, coverage and mutants, and
+the hand-off read-back (`HANDOFF CHECK PASS`). The own checks of cells,
+clock gates, clock tree and scan met every target, and the reset check
+passed. The scan shift simulation of that invocation stopped on a missing
+model of the LVT clock gate that the timing ECO chose; commit `44cb16a` adds
+it. A second `make signoff SIGNOFF_RECORD=1`, at `44cb16a` in the same build
+(no flow stage ran again), was running when this README was written; its
+result is not recorded here.
 
 The last signed-off database is the one of the second release run (one
 `make signoff` at commit `effd0c7`, signed off at commit `1a65dce`), of older
@@ -53,11 +55,10 @@ RTL, whose supply pins are the M6 straps that the chip cannot reach (LF-4).
 Figures that rest on the SRAMs' typical-only timing view or on their stated
 power are estimates.
 
-Figures of this section and of the targets table come from that run unless a
-row says otherwise. After `85c5361` the commits change only documents,
-run records and the pending list; between `8954192` and `85c5361` the
-testbench's BIST window cases start from a core reset and its stall message
-names the back-invalidates owed, and the bench passed in that sign-off.
+Figures of this section and of the targets table come from the invocation
+at `deec2c1` unless a row says otherwise. After `deec2c1` the commits change
+the scan shift simulation's cell models, the pending list, documents and
+run records.
 
 ## RTL freeze
 
@@ -94,21 +95,21 @@ record *Scan chains and clock gate enables* and in the design review's
 | request latency, west pins to east pins | at most 5 cycles | 4 (5 when the hit sends a back-invalidate) | bench `test=latency` |
 | snoop latency, east pins to west pins | at most 5 cycles | 4 | bench `test=latency` |
 | March C- on 16 macros through AHB-Lite | at most 6,000 cycles | 3,352 (`BIST_CYCLES` 3,332, scrub included) | bench `test=mbist` |
-| core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | +6.0 ps in func and mbist | sign-off slack |
+| core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | +6.2 ps in func and mbist | sign-off slack |
 | fabric clock 400 MHz | slack at least 0 | met in func and mbist | sign-off slack |
-| scan shift 100 MHz, setup | slack at least 0 | +4,808 ps at SS | sign-off slack |
-| hold at SS and FF, func and mbist | slack at least 0 | +26.2 ps SS, +17.5 ps TT, +8.2 ps FF | sign-off slack |
-| hold in shift | slack at least 0 | +11.0 ps SS, +5.0 ps TT, +6.4 ps FF | sign-off slack |
+| scan shift 100 MHz, setup | slack at least 0 | +4,802 ps at SS | sign-off slack |
+| hold at SS and FF, func and mbist | slack at least 0 | +15.4 ps SS, +14.7 ps TT, +7.9 ps FF | sign-off slack |
+| hold in shift | slack at least 0 | +6.4 ps SS, +1.9 ps TT, +4.6 ps FF | sign-off slack |
 | starting utilization | 53% | 53.0%; 58.6% routed | floorplan check, sign-off utilisation |
 | outline | 1.5 times as tall as wide, die area 45,500 to 46,400 um2 | 1.5002, 175.1 x 262.7 um, 46,006 um2 | sign-off goals and figures |
 | pin edges: L1 west, mesh stop east, AHB-Lite, clocks, test north | as stated | met | floorplan check |
-| SLVT share | at most 25% of cells | 15 of 81,633 | `make check-slvt` |
-| size | about 48,000 cells, bar 72,000 (1.5 times) | 70,405 cells in the synthesized netlist | sign-off size |
-| static IR drop per rail | at most 3% | 0.72% VDD, 0.68% VSS (5.07 mV) at 94.0 mW, fed along the M8 supply pins | sign-off ir |
+| SLVT share | at most 25% of cells | 12 of 81,400 | `make check-slvt` |
+| size | about 48,000 cells, bar 72,000 (1.5 times) | 62,740 cells by the sign-off's count (buffers and ties aside); 70,405 in the synthesized netlist | sign-off size |
+| static IR drop per rail | at most 3% | 0.73% VDD, 0.69% VSS (5.1 mV) at 94.0 mW, fed along the M8 supply pins | sign-off ir |
 | signal layers | M1 to M7 | M2 to M7, no router marker, DRC and LVS clean | sign-off routing, drc, lvs |
-| full scan, eight chains within 10% | as stated | 8 chains of 1,516 and 1,517 flops, one lockup latch; shift simulation passes | `make check-scan`, `make scan-shift` |
+| full scan, eight chains within 10% | as stated | 8 chains of 1,516 and 1,517 flops, one lockup latch; the shift simulation of this layout did not run at `deec2c1` (missing clock gate model, added at `44cb16a`) | `make check-scan`, `make scan-shift` |
 | clock gating on the tracker and queues | present | 83 ICGs, every tracker entry and queue | `make check-gates` |
-| clock tree budget of the plan | skew 117.6 ps, insertion 588 ps | **missed**: `core_clk` skew 126.8 ps at SS against 118 (arrival 353.0 to 479.8 ps, mean 421.1 ps; earliest pin in bank 2's write queue), `make check-tree` in the invocation at `85c5361` | `make check-tree` |
+| clock tree budget of the plan | skew 117.6 ps, insertion 588 ps | `core_clk` skew 106.2 ps at SS, 72.8 ps at FF, insertion 478.1 ps; clock slew 45.3 ps at TT at worst (sign-off clocks, at most 60) | `make check-tree` |
 | coverage of lines and branches | at least 90% | 99.77% and 99.70% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 (two more proved equivalent) | sign-off mutants |
 
@@ -129,24 +130,15 @@ queues and forwarding are larger than the plan estimated. The run record
   request queue while the first is in RD or DC, up to two cycles, and at one
   request a cycle the queue never wins them back. The miss stands in
   `signoff/pending` under the goal on `bench_request_lookups_per_cycle`.
-- The own clock tree check misses its skew budget: `core_clk` skew 126.8 ps
-  at SS against the plan's 118 ps, with the earliest register clock pin in
-  bank 2's write queue (`bp[257]`), near the clock pin over its slew limit
-  below; both were read only at the end of the run and not examined.
-- One register clock pin over its slew limit: 151.1 ps at TT against 60 ps
-  on `u_core.g_bank[2].u_bank.u_write_queue.bp[43]$_DFF_P_/CLK`, in every
-  mode (pending rows). It hangs on the BUFx24 behind bank 2's write queue
-  slot 0 clock gate, which the timing ECO's slew step found over 60 ps at SS
-  and could not upsize further. The cause in the layout (sink placement or
-  the gate's tree) was not examined, and no clock ECO has been written for
-  it.
-- The timing ECO put in 1,091 hold buffers in this run (1,441 in the layout
-  of `98a43e8`, 491 in the closure run at `6ed0695`). Of the 993 endpoints
+- The timing ECO put in 1,156 hold buffers in the layout run of `deec2c1`
+  (1,091 in that of `8954192`, 1,441 in that of `98a43e8`, 491 in the
+  closure run at `6ed0695`). In the run of `8954192`, of the 993 endpoints
   under 11 ps at FF after detailed route, 669 are SRAM input pins, 592 of
   them write data, whose 50 ps library hold the write queue paths must
   cover; the comparison with the closure run at `6ed0695` was not made.
-  Hold at FF keeps the plan's 8 ps in func and mbist (+8.2 ps) but not in
-  shift (+6.4 ps).
+  Hold at FF misses the plan's 8 ps for the chip's flat timing in func and
+  mbist (+7.9 ps) and in shift (+4.6 ps, +1.9 ps at TT), though it meets the
+  specification's 0.
 - Release 1.0 (`signoff run --release`, hand-off views from that database,
   integration notes from its figures, tag `v1.0`) needs nothing open, so it
   waits for the request rate above.
@@ -154,8 +146,8 @@ queues and forwarding are larger than the plan estimated. The run record
   (`DRT-1231`, LF-13) has not been called on a real stop: every ECO route
   since has routed without it. Each detailed route of the block takes 30 to
   38 GB, so on this machine's 47 GB only one runs at a time.
-- The landing check takes 18 to 23 minutes in rehearsal from a fresh clone
-  (run record *Landing check time*; 1,385 s at commit `89039cf` beside the
+- The landing check takes 19 to 23 minutes in rehearsal from a fresh clone
+  (run record *Landing check time*; 1,151 s and 10 passed at commit `deec2c1` beside the layout run's detailed route; 1,385 s at commit `89039cf` beside the
   layout run's placement), 11 of them in global placement, whose time
   varies most with the load of the machine.
 - The hand-off SPEF of both corners is the one typical extraction that the
@@ -169,7 +161,7 @@ queues and forwarding are larger than the plan estimated. The run record
   that routed the block (41 minutes for 2,131 nets in this run, at a peak
   of 37.2 GB).
 - Mutants pass their bars: 30 of 30, and 17 of 20 in control logic with two
-  more proved equivalent, in the sign-off at `85c5361`. Three survivors have
+  more proved equivalent, in the sign-off at `deec2c1`. Three survivors have
   no test that catches them, and none can have one at the block's pins, as
   read from the RTL; the tool's equivalence proofs of them ended without a
   verdict at their 20 s CPU limit, so they are not proved. The controller's
@@ -247,10 +239,11 @@ and SPEF at SS and FF, netlist, SDC of each mode and the scan description under
 share, clock gates, clock tree skew and insertion delay, scan chains), the
 scan shift simulation of the final netlist (`make scan-shift`) and the
 four-state reset check. `make signoff SIGNOFF_RECORD=1` renews
-`runs/signoff.csv` from its run. In the layout run of commit `8954192` the
-flow took about 3 hours 10 minutes to GDS on 6 and 8 threads (66 minutes of
-it detailed routing and 41 the timing ECO's reroute, at a peak of 37 GB)
-and the sign-off run about 25 minutes on 8 jobs; it runs outside CI.
+`runs/signoff.csv` from its run. In the layout run of commit `deec2c1` the
+flow took 186 minutes to GDS and the hand-off views on 6 and 8 threads (62
+minutes of it detailed routing at a peak of 33.5 GB, then the timing ECO
+and its reroute) and the sign-off run about 23 minutes on 8 jobs; it runs
+outside CI.
 
 Each own check has been seen to fail on a planted fault: `make check-bad`
 (a database with 30% SLVT cells, a queue off its clock gate, twelve buffers in
