@@ -97,5 +97,18 @@ Second invocation, at 44cb16a
 ``make signoff SIGNOFF_RECORD=1`` at ``44cb16a`` in the same clone and build:
 no flow stage's key changed, so no stage ran again; the hand-off views were
 written and read back again, then the sign-off, the own checks, the scan
-shift simulation and the reset check. Its result was not in when this record
-was written.
+shift simulation and the reset check, all five steps passing:
+
+.. code-block:: text
+
+   SIGNOFF OPEN synonym_resolver (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SCAN SHIFT PASS
+   signoff: 5 passed, 0 failed
+
+The sign-off's figures equal those of the first (same database); only the
+request-rate goal stays open, under its pending row. The own checks met
+every target again, the scan shift simulation flushed all eight chains with
+0 mismatches and 0 unknown bits, and the reset check passed. ``--record``
+renewed ``runs/signoff.csv`` again. The worst-path excerpts in
+``runs/signoff_closure5/`` come from this sign-off's timing reports
+(``scripts/excerpts.py``).

@@ -46,8 +46,10 @@ clock gates, clock tree and scan met every target, and the reset check
 passed. The scan shift simulation of that invocation stopped on a missing
 model of the LVT clock gate that the timing ECO chose; commit `44cb16a` adds
 it. A second `make signoff SIGNOFF_RECORD=1`, at `44cb16a` in the same build
-(no flow stage ran again), was running when this README was written; its
-result is not recorded here.
+(no flow stage ran again; views, sign-off and checks ran anew), gave
+`SIGNOFF OPEN synonym_resolver (not signed off): 27 passed; open: goals`,
+with the own checks, the scan shift simulation (`SCAN SHIFT PASS`, eight
+chains, 0 mismatches) and the reset check passing: 5 of 5 steps.
 
 The last signed-off database is the one of the second release run (one
 `make signoff` at commit `effd0c7`, signed off at commit `1a65dce`), of older
@@ -107,7 +109,7 @@ record *Scan chains and clock gate enables* and in the design review's
 | size | about 48,000 cells, bar 72,000 (1.5 times) | 62,740 cells by the sign-off's count (buffers and ties aside); 70,405 in the synthesized netlist | sign-off size |
 | static IR drop per rail | at most 3% | 0.73% VDD, 0.69% VSS (5.1 mV) at 94.0 mW, fed along the M8 supply pins | sign-off ir |
 | signal layers | M1 to M7 | M2 to M7, no router marker, DRC and LVS clean | sign-off routing, drc, lvs |
-| full scan, eight chains within 10% | as stated | 8 chains of 1,516 and 1,517 flops, one lockup latch; the shift simulation of this layout did not run at `deec2c1` (missing clock gate model, added at `44cb16a`) | `make check-scan`, `make scan-shift` |
+| full scan, eight chains within 10% | as stated | 8 chains of 1,516 and 1,517 flops, one lockup latch; shift simulation passes (invocation at `44cb16a`; at `deec2c1` it stopped on a missing clock gate model) | `make check-scan`, `make scan-shift` |
 | clock gating on the tracker and queues | present | 83 ICGs, every tracker entry and queue | `make check-gates` |
 | clock tree budget of the plan | skew 117.6 ps, insertion 588 ps | `core_clk` skew 106.2 ps at SS, 72.8 ps at FF, insertion 478.1 ps; clock slew 45.3 ps at TT at worst (sign-off clocks, at most 60) | `make check-tree` |
 | coverage of lines and branches | at least 90% | 99.77% and 99.70% | sign-off coverage |
